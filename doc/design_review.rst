@@ -4,8 +4,12 @@ Belay-SSD design review
 
 The plan was reviewed against the requirements alone, in three independent readings: ordinary
 operation, limits and mode changes, and the budgets. Each reading worked concrete cases through
-the plan and reported only faults that it could show. All findings below were fixed in the
+the plan and reported only faults that it could show. Findings R1 to R13 were fixed in the
 plan before design work started, and no requirement was eased.
+
+Items R14 to R18 come from a second reading of the plan, made once the RTL and the testbench
+existed. Each case was settled in the specification or the interface and given a directed test.
+R17 failed its test and was fixed in the sequencer.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +121,46 @@ plan before design work started, and no requirement was eased.
      - A few tens of enable bits per group. The bank rule is a free cycle in any eight.
      - The write-buffer assertion in ``tone_banks``, active in all bench runs, and
        ``test=backpressure``
+   * - R14
+     - Antenna enables change from job to job. A disabled antenna's half keeps the segment sums
+       of an earlier two-antenna job, or unknown power-up values, and could still be added into
+       the metric of a one-antenna job.
+     - serious
+     - A disabled half is held, never reloaded, and its segment energy never reaches the
+       metric. Stated in the specification's lane arithmetic.
+     - ``test=edges``, NR, DMRS and LTE jobs switching between both antennas and each antenna
+       on loud antenna-1 tones, and the four-state run (``scripts/check_xprop.sh``), whose first
+       jobs after reset keep antenna 1 off and whose result and estimate words must be known
+   * - R15
+     - An apply job queued right behind a DMRS job could take its copy during the estimate pass,
+       and a release right behind it could free the slot before the estimate reads.
+     - serious
+     - An apply job also waits for the DMRS estimator's reads, phasors and estimate writes, and
+       a release waits for the estimate-pass reads.
+     - ``test=dmrs`` and ``test=backpressure +case=dmrs``, with an apply job and, later, a
+       release queued at once behind DMRS jobs while the next occasion waits for the slot
+   * - R16
+     - Software writes the shadow for a later apply job while an earlier apply job still waits
+       behind a long candidate run. The earlier job then takes the later values.
+     - moderate
+     - The copy is taken when the apply job runs. Software must not write the shadow between
+       queuing an apply job and receiving its APPLIED word, which reports the values taken.
+     - ``test=apb``, with a shadow write that does not wait for the earlier APPLIED word
+   * - R17
+     - Tones arrive slowly while candidate, DMRS and release jobs are queued. A job taken while
+       its slot fills, or queued directly behind the release of its slot, must wait for the new
+       occasion.
+     - serious
+     - Stated for both cases in the interface. The test first failed: a job directly behind the
+       release of its own slot started one cycle after the release, on the released occasion,
+       because the slot state had not changed yet. ``job_sequencer`` now treats the slot as
+       released from the cycle after the release job.
+     - ``test=errors`` and ``test=backpressure``, at one tone in about ten cycles, with a job
+       behind the release of its slot and a job taken while its slot fills
+   * - R18
+     - An LTE occasion carries REs 62 to 126 and the PBCH REs, which LTE does not use. Loud
+       values there could leak into the last LTE beat or the tone energy.
+     - moderate
+     - The specification states that an LTE candidate reads REs 0 to 61 alone.
+     - ``test=lte``, with the same candidates on an occasion with loud padding and on a copy
+       with zero padding, whose expected words the model checks to be equal

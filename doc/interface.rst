@@ -136,8 +136,14 @@ Order and flow control
 
 Jobs run strictly in the order accepted, and all result words of a job are emitted before the
 first word of the next. Opcodes 1 to 4 wait until their slot is FULL, and each works on the
-occasion that its slot holds at that moment. An apply job waits until all earlier jobs have
-emitted their words and the lanes and the decision unit are empty.
+occasion that its slot holds at that moment. A job that is queued while its slot is FREE or
+FILLING, or directly behind the release of its own slot, therefore waits for ingest and works on
+the occasion that is then stored in the slot.
+
+An apply job waits until all earlier jobs have emitted their words and the lanes, the decision
+unit and the DMRS estimator are idle. Behind a DMRS job this means that the job's bank reads, its
+phasor accumulation and all its estimate writes are complete, so the whole DMRS job runs with the
+configuration that was in use when it started.
 
 The job queue holds four jobs. ``job_ready`` is 1 when the core is out of reset, a
 configuration copy has arrived since the core reset, and the queue is not full.
@@ -243,6 +249,12 @@ job order, takes a copy of the shadow through a four-phase handshake:
 
 The copy then applies to all later jobs. The handshake takes a few ``pclk`` cycles.
 
+The copy is taken when the apply job runs, not when you queue it, and an apply job can wait
+behind a long candidate run. Do not write THRESHOLD or SEGMENT between queuing an apply job and
+receiving its APPLIED word. The APPLIED word is your indication that the copy has been taken, and
+it reports the values taken. A write for a later apply job must therefore wait for the APPLIED
+word of the earlier one, or it is taken by the earlier one.
+
 
 Estimate port
 =============
@@ -333,7 +345,8 @@ Ingest and job reads on the tone banks
    not stall ingest.
 
 A job and a slot that is filling
-   A job for a FREE or FILLING slot waits until the slot is FULL.
+   A job for a FREE or FILLING slot waits until the slot is FULL and then works on the occasion
+   that has just been stored, however slowly the tones arrive.
 
 A job and a slot that is being released
    A job queued before the release of its slot works on the occasion then in the slot. A job
@@ -342,7 +355,9 @@ A job and a slot that is being released
    it, discarding that occasion.
 
 A release and the reads in flight
-   A release frees its slot only after all earlier jobs have issued their last bank reads. A read
+   A release frees its slot only after all earlier jobs have issued their last bank reads. For a
+   DMRS job these include the reads of its estimate pass, so a release queued directly behind a
+   DMRS job leaves the occasion in place until the estimates have been formed from it. A read
    issued before a write to the same bank is performed first. The reads in flight return the
    old occasion, and the new occasion's writes follow them.
 
@@ -357,8 +372,10 @@ An APB write and the jobs in flight
    A write goes to the shadow and has no effect on a job in flight. It takes effect only when
    the next apply job, in job order, takes its copy. A write that completes before you present
    the apply job on the job port is always included. A write that completes while the apply job
-   is already queued or running may fall into this copy or the next, and the APPLIED word tells
-   you which values were taken.
+   is already queued may fall into this copy or the next. It falls into this copy whenever the
+   apply job still waits behind earlier jobs when the write completes. The APPLIED word tells you
+   which values were taken, and section "Applying a configuration" gives the rule that keeps
+   the outcome certain.
 
 A STATUS read and the core state
    STATUS is a snapshot that changes only at a handshake, and its holding register is stable

@@ -206,6 +206,11 @@ The segment energy is e = u.I² + u.Q² (32 bits unsigned), computed on the lane
 The metric M of a hypothesis is the exact sum of e over all segments of the pass and over all
 enabled antennas, in 40 bits, which cannot overflow.
 
+The antenna enables are fields of each job word, so they can change from one job to the next.
+A disabled antenna's half of the datapath is held, not reloaded, for the whole job. Whatever it
+holds from an earlier job or from power-up, its segment energy never reaches the metric, and a
+job sees only the antennas that its own word enables.
+
 Segments
 --------
 
@@ -292,6 +297,10 @@ The wait between the stages, some 20 to 30 cycles, lies outside the full-load bu
 
 In both stages lane l of pass p tests m (or x) = p × LANES + l, and values above 30 give no
 result. The stage-2 threshold uses E = sum of E_odd[a] over the enabled antennas.
+
+An LTE candidate reads REs 0 to 61 alone. REs 62 to 126 and the PBCH REs of an LTE occasion
+must still be sent, but their values change neither the result words nor the tone energy, which
+is summed over REs 0 to 61 only.
 
 Stage-2 IDs
 -----------

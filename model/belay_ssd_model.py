@@ -411,14 +411,43 @@ def status_word(errors, applies):
 
 # Job sequence
 
+BARRIERS = ("apb_write", "apb_read", "apb_reset", "drain", "core_reset")
+
+
+def early_write_targets(entries):
+    """Find the apply job whose copy each early register write reaches first.
+
+    An early write does not wait for the APPLIED words of earlier apply jobs. An apply job is
+    open from its entry until an entry that waits for it (a normal register access, an APB
+    reset, a drain or a core reset). The case must queue a long candidate run ahead of an open
+    apply job, so that the write is certain to complete before that job takes its copy; the
+    write then reaches the first open apply job and every later one.
+    """
+    targets = {}
+    open_applies = []
+    for index, entry in enumerate(entries):
+        kind = entry[0]
+        if kind in BARRIERS:
+            open_applies = []
+        elif kind == "job" and entry[1] >> 28 & 0xF == OPCODE_APPLY:
+            open_applies.append(index)
+        elif kind == "apb_write_early" and open_applies:
+            targets.setdefault(open_applies[0], []).append(index)
+    return targets
+
+
 def run(entries, occasions):
     """Run an entry list against a list of occasions (arrays of 703 x 4 ints).
 
-    Entries are tuples: ("job", word), ("apb_write", address, data, strobe),
-    ("apb_read", address), ("apb_reset",), ("wait", cycles), ("drain", cycles),
-    ("core_reset", occasion_index). Returns the result words, the estimate words and the
-    entries completed with the expected values that the bench needs.
+    Entries are tuples: ("job", word) or ("job", word, "filling"), ("apb_write", address, data,
+    strobe), ("apb_write_early", address, data, strobe), ("apb_read", address), ("apb_reset",),
+    ("wait", cycles), ("drain", cycles), ("tone_stall", percent) and ("core_reset",
+    occasion_index). A job marked "filling" must be accepted while its own occasion is being
+    ingested. Returns the result words, the estimate words and the entries completed with the
+    expected values that the bench needs.
     """
+    early_targets = early_write_targets(entries)
+    early_done = set()
     shadow = reset_shadow()
     applied = dict(shadow)
     errors = 0
@@ -431,14 +460,22 @@ def run(entries, occasions):
     completed = []
     trace = []
 
-    for entry in entries:
+    for position, entry in enumerate(entries):
         kind = entry[0]
 
         # Apply register accesses to the shadow
         if kind == "apb_write":
             _, address, data, strobe = entry
             error = apb_write(shadow, address, data, strobe)
-            completed.append(("apb_write", address, data, strobe, error))
+            completed.append(("apb_write", address, data, strobe, error, 0))
+            continue
+        if kind == "apb_write_early":
+            _, address, data, strobe = entry
+            if position in early_done:
+                error = apb_write(dict(shadow), address, data, strobe)
+            else:
+                error = apb_write(shadow, address, data, strobe)
+            completed.append(("apb_write", address, data, strobe, error, 1))
             continue
         if kind == "apb_read":
             address = entry[1]
@@ -450,7 +487,7 @@ def run(entries, occasions):
             shadow = reset_shadow()
             completed.append(entry)
             continue
-        if kind in ("wait", "drain"):
+        if kind in ("wait", "drain", "tone_stall"):
             completed.append(entry)
             continue
 
@@ -468,8 +505,10 @@ def run(entries, occasions):
         job = entry[1]
         fields = decode_job(job)
         tag = fields["tag"]
-        completed.append(entry)
+        completed.append(entry[:2])
         code = job_error(fields)
+        if len(entry) > 2 and (code or fields["opcode"] == OPCODE_APPLY):
+            raise ValueError("job %08x cannot wait for a filling slot" % job)
         if code:
             errors = min(errors + 1, 255)
             results.append(word(WORD_ERROR, tag, (code << 48) | (job & 0xFFFFFFFF)))
@@ -478,6 +517,11 @@ def run(entries, occasions):
 
         opcode = fields["opcode"]
         if opcode == OPCODE_APPLY:
+            # Take in the early writes that complete while this job waits in the queue
+            for later in early_targets.get(position, []):
+                _, address, data, strobe = entries[later]
+                apb_write(shadow, address, data, strobe)
+                early_done.add(later)
             status = status_word(errors, applies)
             applied = dict(shadow)
             applies = (applies + 1) % 256
@@ -495,6 +539,8 @@ def run(entries, occasions):
         if base + relative >= len(occasions):
             raise ValueError("job %08x needs occasion %d, which the case does not provide" % (job, base + relative))
         occasion = occasions[base + relative]
+        if len(entry) > 2:
+            completed[-1] = ("job", job, entry[2], base + relative)
 
         if opcode == OPCODE_RELEASE:
             releases[slot] += 1

@@ -21,6 +21,7 @@ KIND_APB_READ = 0x04
 KIND_WAIT = 0x05
 KIND_DRAIN = 0x06
 KIND_CORE_RESET = 0x07
+KIND_TONE_STALL = 0x08
 
 NR, LTE, DMRS, RELEASE, APPLY = 1, 2, 3, 4, 5
 
@@ -112,17 +113,18 @@ class Builder:
         self.tag = (self.tag + 1) & 0xFF
         return self.tag
 
-    def job(self, opcode, slot=0, antennas=3, n2=0, n_id=0, raw=None):
+    def job(self, opcode, slot=0, antennas=3, n2=0, n_id=0, raw=None, filling=False):
         if raw is None:
             raw = model.make_job(opcode, self.next_tag(), slot, antennas, n2, n_id)
-        self.entries.append(("job", raw))
+        self.entries.append(("job", raw, "filling") if filling else ("job", raw))
         return raw
 
-    def configure(self, threshold=None, segment=None, shift=None, strobe=0xF):
+    def configure(self, threshold=None, segment=None, shift=None, strobe=0xF, early=False):
+        kind = "apb_write_early" if early else "apb_write"
         if threshold is not None:
-            self.entries.append(("apb_write", model.REGISTER_THRESHOLD, threshold, strobe))
+            self.entries.append((kind, model.REGISTER_THRESHOLD, threshold, strobe))
         if segment is not None:
-            self.entries.append(("apb_write", model.REGISTER_SEGMENT, segment | shift << 4, strobe))
+            self.entries.append((kind, model.REGISTER_SEGMENT, segment | shift << 4, strobe))
 
     def apply(self, threshold=None, segment=None, shift=None):
         self.configure(threshold, segment, shift)
@@ -137,10 +139,14 @@ def encode_entry(entry):
     if kind == "job":
         fields = model.decode_job(entry[1])
         writes_estimates = fields["opcode"] == DMRS and not model.job_error(fields)
-        return KIND_JOB << 56 | int(writes_estimates) << 48 | entry[1]
+        value = KIND_JOB << 56 | int(writes_estimates) << 48 | entry[1]
+        if len(entry) > 2:
+            value |= 1 << 49 | entry[3] << 32
+        return value
     if kind == "apb_write":
-        _, address, data, strobe, error = entry
-        return KIND_APB_WRITE << 56 | error << 52 | strobe << 48 | address << 32 | (data & 0xFFFFFFFF)
+        _, address, data, strobe, error, early = entry
+        return (KIND_APB_WRITE << 56 | early << 53 | error << 52 | strobe << 48 | address << 32
+                | (data & 0xFFFFFFFF))
     if kind == "apb_read":
         _, address, data, mask, error = entry
         return KIND_APB_READ << 56 | error << 52 | mask << 48 | address << 32 | data
@@ -150,6 +156,8 @@ def encode_entry(entry):
         return KIND_WAIT << 56 | entry[1]
     if kind == "drain":
         return KIND_DRAIN << 56 | entry[1]
+    if kind == "tone_stall":
+        return KIND_TONE_STALL << 56 | entry[1]
     if kind == "core_reset":
         _, dmrs_index, occasion_index, result_index = entry
         return KIND_CORE_RESET << 56 | dmrs_index << 48 | occasion_index << 32 | result_index
@@ -164,8 +172,11 @@ def estimated_cycles(entries, occasions):
         if entry[0] == "job":
             opcode = entry[1] >> 28 & 0xF
             cycles += {NR: 720, LTE: 160, DMRS: 700, RELEASE: 20, APPLY: 250}.get(opcode, 10)
-        elif entry[0] in ("apb_write", "apb_read"):
+        elif entry[0] in ("apb_write", "apb_write_early", "apb_read"):
             cycles += 60
+        elif entry[0] == "tone_stall":
+            # Allow four occasions at the slower tone rate
+            cycles += 4 * model.OCCASION_RES * 100 // max(1, 100 - entry[1])
         elif entry[0] in ("apb_reset", "core_reset"):
             cycles += 400
         elif entry[0] in ("wait", "drain"):
@@ -324,7 +335,30 @@ def case_lte():
         builder.job(LTE, slot=slot, n2=n2)
         builder.job(LTE, slot=slot, n2=n2, antennas=2)
         builder.job(RELEASE, slot=slot)
-    return "LTE candidates, ties and both subframes", builder.entries, occasions
+
+    # Fill the unused REs 62 to 126 and the PBCH REs with loud noise, and run the same candidates on
+    # a copy of the occasion in which they are zero
+    padded = build_occasion(rng, amplitude=6000.0, noise=1200.0, lte=(101, 2, 0))
+    padded[62:, :] = rng.integers(-32768, 32768, (model.OCCASION_RES - 62, 4))
+    zeroed = padded.copy()
+    zeroed[62:, :] = 0
+    padded_slot = len(occasions) % 2
+    occasions.extend([padded, zeroed])
+    pairs = 0
+    for threshold, code, shift in ((30, 0, 1), (0, 2, 4)):
+        builder.apply(threshold=threshold, segment=code, shift=shift)
+        config = {"threshold": threshold, "segment": code, "shift": shift}
+        for antennas, n2 in ((3, 2), (1, 2), (2, 0)):
+            loud = model.lte_candidate(padded, antennas, n2, config)[:3]
+            if loud != model.lte_candidate(zeroed, antennas, n2, config)[:3]:
+                raise ValueError("LTE candidate differs when REs 62 to 702 are zero")
+            builder.job(LTE, slot=padded_slot, antennas=antennas, n2=n2)
+            builder.job(LTE, slot=1 - padded_slot, antennas=antennas, n2=n2)
+            pairs += 1
+    print("make_cases: lte          padding ignored in %d candidate pairs" % pairs)
+    builder.job(RELEASE, slot=padded_slot)
+    builder.job(RELEASE, slot=1 - padded_slot)
+    return "LTE candidates, ties, both subframes and padding", builder.entries, occasions
 
 
 def case_dmrs():
@@ -390,7 +424,30 @@ def case_dmrs():
         for n_id, _ in stacked:
             builder.job(DMRS, slot=slot, n_id=n_id)
         builder.job(RELEASE, slot=slot)
-    return "DMRS passes and estimates", builder.entries, occasions
+
+    # Queue an apply job at once behind a DMRS pass, which must keep the old configuration. Then
+    # queue a release at once behind a DMRS pass, with both slots full and the next occasion waiting
+    # for the released slot, so that the estimate pass must still read the old occasion.
+    cells = []
+    for _ in range(3):
+        n1, n2, ssb_index = random_cell(rng)
+        cells.append(3 * n1 + n2)
+        occasions.append(build_occasion(rng, amplitude=3000.0, noise=500.0, dmrs=(3 * n1 + n2, ssb_index)))
+    first = (len(occasions) - 3) % 2
+    second = 1 - first
+    builder.configure(threshold=77, segment=3, shift=5)
+    builder.job(DMRS, slot=first, n_id=cells[0])
+    builder.job(APPLY)
+    builder.job(DMRS, slot=second, n_id=cells[1])
+    builder.job(DMRS, slot=first, n_id=cells[0])
+    builder.job(RELEASE, slot=first)
+    builder.configure(threshold=5, segment=0, shift=0)
+    builder.job(APPLY)
+    builder.job(DMRS, slot=second, n_id=cells[1])
+    builder.job(RELEASE, slot=second)
+    builder.job(DMRS, slot=first, n_id=cells[2])
+    builder.job(RELEASE, slot=first)
+    return "DMRS passes and estimates, apply and release jobs behind them", builder.entries, occasions
 
 
 def case_edges():
@@ -458,7 +515,27 @@ def case_edges():
         occasions.append(occasion)
         builder.job(NR, slot=(index + 1) % 2, n2=n2)
         builder.job(RELEASE, slot=(index + 1) % 2)
-    return "R2, saturation, threshold extremes, segment codes", builder.entries, occasions
+
+    # Switch antennas between jobs, with loud antenna-1 tones beside quiet antenna-0 tones, so that
+    # any antenna-1 segment energy left in a disabled half would swamp the antenna-0 metric
+    n1, n2, ssb_index = 250, 2, 6
+    n_id = 3 * n1 + n2
+    nr_slot = len(occasions) % 2
+    lte_slot = 1 - nr_slot
+    for planted in ({"nr": (n1, n2), "dmrs": (n_id, ssb_index)}, {"lte": (70, 1, 5)}):
+        occasion = build_occasion(rng, amplitude=12000.0, noise=2500.0, **planted)
+        occasion[:, 0:2] = np.round(occasion[:, 0:2] / 40.0)
+        occasions.append(occasion)
+    builder.apply(threshold=20, segment=1, shift=3)
+    for antennas, candidate_n2 in ((3, n2), (1, n2), (1, (n2 + 1) % 3), (2, n2), (1, n2)):
+        builder.job(NR, slot=nr_slot, antennas=antennas, n2=candidate_n2)
+    for antennas in (3, 1, 2, 1):
+        builder.job(DMRS, slot=nr_slot, antennas=antennas, n_id=n_id)
+    for antennas in (3, 1, 2, 1):
+        builder.job(LTE, slot=lte_slot, antennas=antennas, n2=1)
+    builder.job(RELEASE, slot=nr_slot)
+    builder.job(RELEASE, slot=lte_slot)
+    return "R2, saturation, threshold extremes, segment codes, antenna switches", builder.entries, occasions
 
 
 def case_errors():
@@ -499,7 +576,32 @@ def case_errors():
     builder.apply()
     builder.add("drain", 50)
     builder.add("apb_read", model.REGISTER_STATUS)
-    return "job errors and out-of-order releases", builder.entries, occasions
+
+    # Feed three more occasions at one RE in about ten cycles, with candidate, DMRS and release jobs
+    # queued ahead of ingest. The first candidate is queued at once behind the release of its own
+    # slot, which waits for a DMRS pass. The marked candidate is taken while its slot fills with the
+    # next occasion, because the fourth job ahead of it starts only after another candidate.
+    slow_cells = []
+    for _ in range(3):
+        n1, n2, ssb_index = random_cell(rng)
+        slow_cells.append((n2, 3 * n1 + n2))
+        occasions.append(build_occasion(rng, nr=(n1, n2), dmrs=(3 * n1 + n2, ssb_index)))
+    builder.add("tone_stall", 90)
+    builder.job(DMRS, slot=1, n_id=cells[3][2])
+    builder.job(RELEASE, slot=0)
+    builder.job(NR, slot=0, n2=slow_cells[0][0])
+    builder.job(RELEASE, slot=1)
+    builder.job(DMRS, slot=0, n_id=slow_cells[0][1])
+    builder.job(RELEASE, slot=0)
+    builder.job(NR, slot=1, n2=slow_cells[1][0])
+    builder.job(NR, slot=1, n2=(slow_cells[1][0] + 2) % 3)
+    builder.job(DMRS, slot=1, n_id=slow_cells[1][1])
+    builder.job(RELEASE, slot=1)
+    builder.job(LTE, slot=0, n2=slow_cells[2][0])
+    builder.job(NR, slot=0, n2=slow_cells[2][0], filling=True)
+    builder.job(DMRS, slot=0, n_id=slow_cells[2][1])
+    builder.job(RELEASE, slot=0)
+    return "job errors, out-of-order releases and slow tones", builder.entries, occasions
 
 
 def case_apb():
@@ -556,7 +658,30 @@ def case_apb():
     builder.add("apb_read", model.REGISTER_STATUS)
     builder.add("apb_read", model.REGISTER_THRESHOLD)
     builder.add("apb_read", model.REGISTER_SEGMENT)
-    return "register rewrites during candidates", builder.entries, occasions
+
+    # Queue an apply job and the next occasion's candidates behind a long candidate run, then rewrite
+    # the shadow without waiting for its APPLIED word. The write completes before the copy is taken,
+    # so the first apply job already reports the values meant for the second.
+    builder.job(RELEASE, slot=0)
+    builder.job(RELEASE, slot=1)
+    for _ in range(2):
+        n1, n2, ssb_index = random_cell(rng)
+        cells.append(n2)
+        occasions.append(build_occasion(rng, nr=(n1, n2), dmrs=(3 * n1 + n2, ssb_index)))
+    builder.apply(threshold=20, segment=1, shift=2)
+    for _ in range(6):
+        builder.job(NR, slot=0, n2=cells[2])
+    builder.configure(threshold=0)
+    builder.job(APPLY)
+    builder.job(NR, slot=1, n2=cells[3])
+    builder.job(NR, slot=1, n2=(cells[3] + 1) % 3)
+    builder.configure(threshold=40, segment=2, shift=3, early=True)
+    builder.job(APPLY)
+    builder.job(NR, slot=1, n2=cells[3])
+    builder.add("drain", 50)
+    builder.add("apb_read", model.REGISTER_THRESHOLD)
+    builder.add("apb_read", model.REGISTER_SEGMENT)
+    return "register rewrites during candidates, a rewrite ahead of a queued apply job", builder.entries, occasions
 
 
 def case_core_reset():
