@@ -6,7 +6,7 @@ BUILD ?= build
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/belay_ssd.toml
 
-.PHONY: all model model-check cases-check sim-models bench isolation ci ci-function signoff-function clean
+.PHONY: all model model-check cases-check sim-models bench isolation ci ci-function signoff-function signoff handoff clean
 
 all: place
 
@@ -36,6 +36,15 @@ isolation: sim-models
 # Function checks of signoff, as CI runs them
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+
+# Rebuild the layout to GDS, run signoff in full and the own checks, and write build/signoff/summary.txt
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run.
+signoff:
+	THREADS=$(THREADS) bash scripts/make_signoff.sh
+
+# Write the hand-off views of the routed block to build/handoff
+handoff:
+	THREADS=$(THREADS) bash scripts/handoff.sh
 
 -include flow/flow.mk
 -include scripts/checks.mk

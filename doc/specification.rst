@@ -438,8 +438,18 @@ Clocks
 ------
 
 The core clock ``clk`` (904.2 ps) drives all interfaces except APB and scan. It has one tree,
-entered from the south edge. The SRAM clock pins are taken off the macro tree and hung on the
-register tree, where the SRAM inputs and outputs see the same skew as the flops beside them.
+entered from the south edge, built in three steps:
+
+1. A clock gate whose flops lie in more than one 40 µm tile is split into clones, one for each
+   tile, each beside its flops. Every gated subtree is then local.
+2. The tree builder balances the gate inputs, the free flops and the SRAM clock pins as ordinary
+   sinks. The SRAM clock pins are taken off the net before and hung on the nearest leaf after it.
+3. The subtrees below the gates add 15 to 200 ps. Delay buffers in front of each early gate and
+   each group of free flops bring them up to a common target at the slow corner, the 85th
+   percentile of the flops' arrivals.
+
+The SRAMs stay about 60 ps earlier than the flops, which gives their inputs hold margin and their
+read data more time.
 The APB clock ``pclk`` (10 ns, asynchronous to ``clk``) has a separate small tree in the APB
 area. In scan shift mode (``shift``) both clocks run at 10 ns with ``scan_en`` at 1.
 

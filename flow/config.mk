@@ -5,7 +5,7 @@ export PLATFORM = asap7
 export DESIGN_NAME = belay_ssd
 export DESIGN_NICKNAME = belay_ssd
 BELAY_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))..)
-BELAY_FLOW = $(BELAY_ROOT)/flow
+export BELAY_FLOW = $(BELAY_ROOT)/flow
 export VERILOG_FILES = $(addprefix $(BELAY_ROOT)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BELAY_ROOT)/design.json))
 export SDC_FILE = $(BELAY_FLOW)/belay_ssd_flow.sdc
@@ -67,7 +67,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BELAY_FLOW)/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BELAY_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(BELAY_FLOW)/cts_post.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The tree takes the clock gates as ordinary sinks (-no_insertion_delay), not as macros on a tree of their
+# own, and flow/clock_balance.tcl then evens out the subtrees below the gates.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN = 15
 
 # Routing

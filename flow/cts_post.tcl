@@ -79,8 +79,13 @@ dict for {name clock_net} $::sram_clock_nets {
   puts "SRAM $name clocked from [$leaf getName]"
 }
 
-# Time against the built tree, with port budgets from the mean clock arrival
+# Balance the gated branches against the free registers and SRAMs, on propagated clocks
 set ::clock_tree_built 1
+source $::env(BELAY_SDC)
+estimate_parasitics -placement
+source $::env(BELAY_FLOW)/clock_balance.tcl
+
+# Time against the balanced tree, with port budgets from the mean clock arrival
 source $::env(BELAY_SDC)
 estimate_parasitics -placement
 

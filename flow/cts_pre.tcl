@@ -13,3 +13,100 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 puts "Clock pins of [dict size $::sram_clock_nets] SRAMs taken off the clock net"
+
+# Clock gates spread over the core
+
+# A gate whose registers lie far apart gets a subtree up to 200 ps deep, with long wires at its leaves. Split
+# such a gate by location into clones, each clocking the registers of one tile, so that every gated subtree
+# stays local and the balancing after the tree has little to make up.
+set clone_tile_um [expr {[info exists ::env(GATE_TILE_UM)] ? $::env(GATE_TILE_UM) : 40.0}]
+set dbu [$block getDbUnitsPerMicron]
+set tile [expr {int($clone_tile_um * $dbu)}]
+set clones 0
+set split 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+
+  # Find the spread of the gate's registers
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set columns [expr {int(ceil(double([tcl::mathfunc::max {*}$xs] - $x_min + 1) / $tile))}]
+  set rows [expr {int(ceil(double([tcl::mathfunc::max {*}$ys] - $y_min + 1) / $tile))}]
+  if {$columns * $rows == 1} {
+    continue
+  }
+
+  # Sort the registers into tiles
+  set tiles [dict create]
+  foreach iterm $sinks x $xs y $ys {
+    dict lappend tiles [list [expr {($x - $x_min) / $tile}] [expr {($y - $y_min) / $tile}]] [list $iterm $x $y]
+  }
+  if {[dict size $tiles] == 1} {
+    continue
+  }
+
+  # Keep the largest tile on the gate, and give each other tile a clone beside its registers
+  set largest ""
+  dict for {key members} $tiles {
+    if {$largest eq "" || [llength $members] > [llength [dict get $tiles $largest]]} {
+      set largest $key
+    }
+  }
+  set index 0
+  dict for {key members} $tiles {
+    set x_sum 0
+    set y_sum 0
+    foreach member $members {
+      lassign $member iterm x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set x_mean [expr {$x_sum / [llength $members]}]
+    set y_mean [expr {$y_sum / [llength $members]}]
+    if {$key eq $largest} {
+      $inst setLocation $x_mean $y_mean
+      continue
+    }
+    incr index
+    set clone [odb::dbInst_create $block $master "[$inst getName]_clone_$index"]
+    foreach pin_name {CLK ENA SE} {
+      [$clone findITerm $pin_name] connect [[$inst findITerm $pin_name] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_clone_$index"]
+    [$clone findITerm GCLK] connect $net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation $x_mean $y_mean
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  incr split
+}
+global_connect
+puts "Clock gates split by location: $split, into $clones clones"

@@ -27,3 +27,7 @@ reason = "scan flops are swapped in and the chains stitched after global placeme
 
 [power]
 workload = "test=workload"
+# Bumps at about 55 um on each rail, in a checkerboard over the block, each landing on its nearest M9 strap
+# Written by flow/bump_sources.tcl from the floorplan database.
+sources.VDD = [["M9", 27.480, 27.945], ["M9", 27.480, 139.725], ["M9", 85.080, 83.835], ["M9", 142.680, 27.945], ["M9", 142.680, 139.725], ["M9", 200.280, 83.835], ["M9", 257.880, 27.945], ["M9", 257.880, 139.725], ["M9", 296.280, 83.835]]
+sources.VSS = [["M9", 24.280, 83.835], ["M9", 81.880, 27.945], ["M9", 81.880, 139.725], ["M9", 139.480, 83.835], ["M9", 197.080, 27.945], ["M9", 197.080, 139.725], ["M9", 254.680, 83.835], ["M9", 312.280, 27.945], ["M9", 312.280, 139.725]]
