@@ -214,6 +214,24 @@ def write_case(name, description, entries, occasions, root=None):
     return results, trace
 
 
+def banded_occasion(rng, n1, n2, parity):
+    # Give each 8-tone segment sum of one NR cell a magnitude in the middle of its own 512-wide band
+    # Band 4j + 2a + parity goes to I and band 63 minus that to Q, in segment j of antenna a.
+    occasion = np.zeros((model.OCCASION_RES, 4), dtype=np.int64)
+    occasion[127:, :] = rng.integers(-2000, 2001, (model.OCCASION_RES - 127, 4))
+    d = model.nr_sss(n1, n2)
+    for antenna in (0, 1):
+        for segment in range(16):
+            band = 4 * segment + 2 * antenna + parity
+            tones = np.arange(8 * segment, min(8 * segment + 8, model.SSS_RES))
+            for column, chosen in ((2 * antenna, band), (2 * antenna + 1, 63 - band)):
+                total = int(rng.choice([-1, 1])) * (512 * chosen + 256)
+                values = np.full(len(tones), total // len(tones), dtype=np.int64)
+                values[:total % len(tones)] += 1
+                occasion[tones, column] = d[tones] * values
+    return occasion
+
+
 def random_cell(rng):
     return int(rng.integers(0, 336)), int(rng.integers(0, 3)), int(rng.integers(0, 8))
 
@@ -468,9 +486,12 @@ def case_edges():
     planted = build_occasion(rng, nr=(300, 0), dmrs=(900, 5), noise=900.0)
     occasions = [small, loud, planted]
 
-    # Sweep segment codes and shifts on the small tones
-    for code, shift in ((0, 0), (1, 0), (2, 0), (3, 0), (0, 7), (2, 7)):
-        builder.apply(threshold=16, segment=code, shift=shift)
+    # Sweep segment codes and every shift on the small tones
+    # Shifts 4 to 6 run at threshold 0, so that the ranking shows the rounded metrics of three lanes.
+    sweep = ((0, 0, 16), (1, 0, 16), (2, 0, 16), (3, 0, 16), (0, 4, 0), (1, 5, 0), (3, 6, 0), (0, 7, 16),
+             (2, 7, 16))
+    for code, shift, threshold in sweep:
+        builder.apply(threshold=threshold, segment=code, shift=shift)
         builder.job(NR, slot=0, n2=n2)
 
     # Saturate with shift 0, then try the threshold extremes
@@ -535,7 +556,17 @@ def case_edges():
         builder.job(LTE, slot=lte_slot, antennas=antennas, n2=1)
     builder.job(RELEASE, slot=nr_slot)
     builder.job(RELEASE, slot=lte_slot)
-    return "R2, saturation, threshold extremes, segment codes, antenna switches", builder.entries, occasions
+
+    # Step the segment magnitudes of the small-tone cell through every 512-wide band, in I and in Q,
+    # over two occasions, so that its lane's squarer sees every pattern of magnitude bits 14 to 9
+    builder.apply(threshold=0, segment=0, shift=0)
+    for parity in (0, 1):
+        slot = len(occasions) % 2
+        occasions.append(banded_occasion(rng, 201, 2, parity))
+        builder.job(NR, slot=slot, n2=2)
+        builder.job(RELEASE, slot=slot)
+    description = "R2, saturation, threshold extremes, segment codes, antenna switches, squarer bands"
+    return description, builder.entries, occasions
 
 
 def case_errors():

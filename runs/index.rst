@@ -21,8 +21,10 @@ cts_01_    b446ac8     clock tree      -56.7            not read         -179.5 
 .. _cts_01: cts_01.rst
 
 Area counts standard cells without taps. Overflow and DRC are not reported before global routing.
-Run bench_01_ records the bench, mutants and coverage.
+Run bench_01_ records the bench, mutants and coverage, and run bench_02_ the tests added for the
+survivors of the mutants run on the RTL of ``22fe069``.
 
 .. _bench_01: bench_01.rst
+.. _bench_02: bench_02.rst
 
 The repaired row is from ``flow/report_repaired.tcl`` on a copy of the placed database.
