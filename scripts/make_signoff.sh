@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Full sign-off run
 # Rebuilds the layout from the checkout (stages already built from the same inputs are kept by make), runs
-# signoff in full and each own check, and writes a summary. Every step runs even when an earlier one failed,
-# so that each reports; the summary lists what failed.
+# signoff in full and, beside it, each own check, and writes a summary. Every step runs even when an earlier
+# one failed, so that each reports; the summary lists what failed.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -37,8 +37,9 @@ step flow make -f flow/flow.mk flow-finish FLOW_VARIANT="$variant" NUM_CORES="$t
 step picture make -f flow/flow.mk flow-picture FLOW_VARIANT="$variant" NUM_CORES="$threads" \
   FLOW_PLACED="$root/$results/6_final.odb" FLOW_PICTURE="$root/build/flow_pictures/final_$variant"
 
-# Sign-off in full, in both modes
-step signoff signoff run signoff/belay_ssd.toml -j "$threads" --out "$out/belay_ssd" $record
+# Sign-off in full, in both modes, beside the own checks, which read the same results
+step signoff signoff run signoff/belay_ssd.toml -j "$threads" --out "$out/belay_ssd" $record &
+signoff_pid=$!
 
 # Own checks of the targets that signoff does not measure
 step floorplan make -f flow/flow.mk floorplan-check FLOW_VARIANT="$variant" NUM_CORES="$threads" \
@@ -46,9 +47,10 @@ step floorplan make -f flow/flow.mk floorplan-check FLOW_VARIANT="$variant" NUM_
 step xprop make check-xprop
 step gating make check-gating CHECK_RESULTS="$results" GATING_DESIGN="$results/6_final.odb"
 step vt make check-vt CHECK_RESULTS="$results"
-step power make check-power CHECK_RESULTS="$results" CHECK_THREADS="$threads"
-step scan make check-scan CHECK_RESULTS="$results" CHECK_THREADS="$threads"
+step power make check-power CHECK_RESULTS="$results" CHECK_THREADS=4
+step scan make check-scan CHECK_RESULTS="$results" CHECK_THREADS=4
 step isolation make isolation
+wait $signoff_pid
 
 # Summarize
 python3 scripts/signoff_summary.py "$logs/steps.txt" "$out/belay_ssd/report.json" "$results" \
