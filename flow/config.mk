@@ -76,6 +76,7 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(BELAY_FLOW)/grt_layers.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1
