@@ -563,9 +563,16 @@ Total                                                  29,054 µm²
 Core at 53%                                            54,819 µm²
 =====================================================  ===============
 
-which is 331.56 µm by 165.78 µm in 614 rows. The 15% growth replaces the plan's 700 µm², which
-fitted a block a third of this size. The outline is fixed at RTL freeze from the measured area of
-the first routed run.
+which is 331.56 µm by 165.78 µm in 614 rows. The 15% growth replaced the plan's 700 µm², which
+fitted a block a third of this size.
+
+The RTL was frozen with run signoff_01, whose global route measured 21,940 µm² of standard cells
+with taps and 6,320 µm² of macros, 51.1% of its 332.64 µm by 166.32 µm core. Detailed routing adds
+no cells apart from fill. The 2:1 core at 53% is therefore 53,321 µm², or 326.56 µm by 163.28 µm,
+in a die of 328.72 µm by 165.44 µm (54,384 µm²). The measured growth in layout was 10.2% of the
+synthesized and scan-swapped cells, so the floorplan now takes 10%, which gives 606 rows and a
+core of 327.24 µm by 163.62 µm (52.8% with the same cells). Sign-off holds the die to 54,700 µm²
+as a goal.
 
 Placement
 ---------

@@ -31,3 +31,10 @@ workload = "test=workload"
 # Written by flow/bump_sources.tcl from the floorplan database.
 sources.VDD = [["M9", 27.480, 27.945], ["M9", 27.480, 139.725], ["M9", 85.080, 83.835], ["M9", 142.680, 27.945], ["M9", 142.680, 139.725], ["M9", 200.280, 83.835], ["M9", 257.880, 27.945], ["M9", 257.880, 139.725], ["M9", 296.280, 83.835]]
 sources.VSS = [["M9", 24.280, 83.835], ["M9", 81.880, 27.945], ["M9", 81.880, 139.725], ["M9", 139.480, 83.835], ["M9", 197.080, 27.945], ["M9", 197.080, 139.725], ["M9", 254.680, 83.835], ["M9", 312.280, 27.945], ["M9", 312.280, 139.725]]
+
+# The 2:1 outline at 53% utilization, from run signoff_01: 21,940 um2 of cells with taps and
+# 6,320 um2 of macros give a core of 53,321 um2 (326.56 um by 163.28 um) and, with the 1.08 um
+# margins, a die of 54,384 um2. The bound leaves 0.6% for rounding to whole rows and sites.
+[[goal]]
+figure = "die_area_um2"
+max = 54700.0
