@@ -102,16 +102,22 @@ lockup latch. Hold ``scan_en`` at 0 in functional mode. In shift it also opens a
 Delivered views
 ===============
 
-The hand-off views are written to ``build/handoff/`` by a ``make handoff`` target that comes with
-the first routed run. It does not exist yet, since the flow now stops after global placement. It
-will write:
+``make handoff`` writes the hand-off views of the routed block to ``build/handoff/``, with a
+SHA256SUMS file:
 
-- GDS of the routed block,
-- LEF abstract with pins and obstructions,
-- Liberty timing model,
-- the final netlist (Verilog),
-- SPEF of the extracted parasitics,
+- GDS of the routed block (``belay_ssd.gds``),
+- LEF abstract with pins and obstructions (``belay_ssd.lef``),
+- Liberty timing models for the slow and the fast corner (``belay_ssd_slow.lib``,
+  ``belay_ssd_fast.lib``), each written in a session with that corner alone, from the
+  functional constraints without the input driving cells, and with the clock source latency set
+  to zero, so that your top adds its own,
+- the final netlist (``belay_ssd.v``),
+- SPEF of the extracted parasitics (``belay_ssd.spef``),
 - SDC constraints for the ``func`` and ``shift`` modes.
+
+The SDC files take their port budgets from the mean clock arrival at the block's registers with
+a procedure that the sign-off tool provides. Give your own equivalent, or the arrival figure of
+the run, where that tool is not installed.
 
 The SRAMs have a typical view only, with a 10% derate applied. Timing figures on paths through
 them, in the Liberty model and in the sign-off reports alike, are therefore estimates.

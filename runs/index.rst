@@ -7,18 +7,21 @@ specification's uncertainty; at global placement it uses placement parasitics an
 comes before any timing repair. Records of the runs that decided something are linked in the first
 column.
 
-=========  ==========  ==============  ===============  ===============  =========  ========  =======  =========
-Run        RTL         Stage           WNS (ps)         TNS (ns)         Hold (ps)  Overflow  DRC      Area (um²)
-=========  ==========  ==============  ===============  ===============  =========  ========  =======  =========
-place_01_  e2fe0d0     global place    -379.2           -133.9           -13.4      not run   not run  20,816
-place_02_  b446ac8     global place    -186.8           -12.6            -16.2      not run   not run  19,947
-place_02_  b446ac8     placed, repair  -1.5             -0.007           -16.2      not run   not run  19,950
-cts_01_    b446ac8     clock tree      -56.7            not read         -179.5     not run   not run  +4.8%
-=========  ==========  ==============  ===============  ===============  =========  ========  =======  =========
+============  ==========  ==============  ===============  ===============  =========  ========  =======  =========
+Run           RTL         Stage           WNS (ps)         TNS (ns)         Hold (ps)  Overflow  DRC      Area (um²)
+============  ==========  ==============  ===============  ===============  =========  ========  =======  =========
+place_01_     e2fe0d0     global place    -379.2           -133.9           -13.4      not run   not run  20,816
+place_02_     b446ac8     global place    -186.8           -12.6            -16.2      not run   not run  19,947
+place_02_     b446ac8     placed, repair  -1.5             -0.007           -16.2      not run   not run  19,950
+cts_01_       b446ac8     clock tree      -56.7            not read         -179.5     not run   not run  +4.8%
+signoff_01_   22fe069     clock tree      +0.7             0                +3.7       not run   not run  not read
+signoff_01_   22fe069     global route    +0.8             0                +15.0      0         not run  not read
+============  ==========  ==============  ===============  ===============  =========  ========  =======  =========
 
 .. _place_01: place_01.rst
 .. _place_02: place_02.rst
 .. _cts_01: cts_01.rst
+.. _signoff_01: signoff_01.rst
 
 Area counts standard cells without taps. Overflow and DRC are not reported before global routing.
 Run bench_01_ records the bench, mutants and coverage, and run bench_02_ the tests added for the
@@ -28,3 +31,15 @@ survivors of the mutants run on the RTL of ``22fe069``.
 .. _bench_02: bench_02.rst
 
 The repaired row is from ``flow/report_repaired.tcl`` on a copy of the placed database.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``22fe069``, the RTL of run signoff_01. An RTL change after it needs a
+reason from a report, a review or a failing test, which is recorded here with the change.
+
+==========  ==========================================================  ======================
+Commit      Change                                                      Reason
+==========  ==========================================================  ======================
+none        no change since the freeze
+==========  ==========================================================  ======================
