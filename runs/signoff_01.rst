@@ -147,10 +147,32 @@ The 2:1 core at 53% is 53,321 µm² (326.56 µm by 163.28 µm), in a die of 54,3
 grew the synthesized and scan-swapped cells by 10.2%, against the 15% that the floorplan allowed,
 so the floorplan now allows 10% and sign-off holds the die to 54,700 µm².
 
+Power of the three workloads
+============================
+
+``make check-power`` ran on a copy of the run's post-tree database (``4_cts.odb``), with the
+three bench workloads replayed into the netlist in Verilator, activity read as SAIF (100% of the
+pins annotated), the typical corner and placement parasitics, since there is no extraction yet.
+It passed: idle at 7.97% and one antenna at 64.94% of the full-load standard-cell power, against
+15% and 70%. The SRAMs, about 28 mW in every workload, are left out of the ratios. Excerpts of the
+reports, in watts::
+
+   workload      Sequential 1.865925e-02  Combinational 2.969080e-02  Clock 1.564981e-02
+                 Macro 2.803829e-02  Total 9.203722e-02
+   one_antenna   Sequential 1.135960e-02  Combinational 1.883173e-02  Clock 1.136915e-02
+                 Macro 2.804652e-02  Total 6.960708e-02
+   idle          Sequential 3.201078e-04  Combinational 4.167129e-04  Clock 4.364997e-03
+                 Macro 2.793515e-02  Total 3.303666e-02
+
+Standard-cell power is 64.00 mW at full load, 41.56 mW with one antenna and 5.10 mW idle. The
+specification measures these on the final netlist with extracted parasitics, so the figures stand
+until the routed run.
+
 What did not run
 ================
 
 Detailed routing past its first pass, fill, the final database, netlist, GDS and extraction, the
 full ``signoff`` run in both modes, the own checks on the final database (``make signoff`` runs
-them beside ``signoff``), ``make handoff``, the IR drop and the power reports of the workloads.
+them beside ``signoff``), ``make handoff``, the IR drop, and the power reports on the final
+netlist.
 The layout picture, ``signoff_01_placed.png``, is of the placed database.

@@ -19,27 +19,52 @@ fail() {
   exit 1
 }
 
+# Tighten both limits for a trial run that must fail, never loosen them
+if [ -n "${POWER_TRIAL_LIMIT_PCT:-}" ]; then
+  python3 -c "import sys; sys.exit(0 if 0 <= float(sys.argv[1]) <= $idle_limit else 1)" "$POWER_TRIAL_LIMIT_PCT" \
+    || fail "POWER_TRIAL_LIMIT_PCT=$POWER_TRIAL_LIMIT_PCT is not a number from 0 to $idle_limit"
+  idle_limit=$POWER_TRIAL_LIMIT_PCT
+  one_antenna_limit=$POWER_TRIAL_LIMIT_PCT
+  echo "check_power: trial limit of $POWER_TRIAL_LIMIT_PCT% for both ratios, not the specification's"
+fi
+
+# Move a new copy of a file into place unless it is unchanged, so that builds from the old one are reused
+update() {
+  if cmp -s "$1.new" "$1"; then
+    rm "$1.new"
+  else
+    mv "$1.new" "$1"
+  fi
+}
+
 [ -f "$design" ] || fail "missing $design"
 [ -z "$spef" ] || [ -f "$spef" ] || fail "missing $spef"
 [ -f design.json ] || fail "design.json not found"
 mkdir -p "$out"
 echo "check_power: design $design${spef:+, parasitics $spef}"
+start_all=$(date +%s)
 
 # Write the netlist of a database
 case "$design" in
   *.odb)
     netlist="$out/netlist.v"
-    if [ ! -f "$netlist" ] || [ "$design" -nt "$netlist" ]; then
-      echo "check_power: writing the netlist of $design"
-      printf 'read_db %s\nwrite_verilog %s\n' "$design" "$netlist" > "$out/write_netlist.tcl"
-      openroad -no_init -exit -threads "$threads" "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
-        || fail "openroad could not write the netlist, see $out/write_netlist.log"
-    fi
+    echo "check_power: writing the netlist of $design"
+    printf 'read_db %s\nwrite_verilog %s\n' "$design" "$netlist.new" > "$out/write_netlist.tcl"
+    openroad -no_init -exit -threads "$threads" "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
+      || fail "openroad could not write the netlist, see $out/write_netlist.log"
+    update "$netlist"
     ;;
   *)
     netlist="$design"
     ;;
 esac
+
+# Keep the netlist's own wires out of the trace
+# Every wire is also a cell pin, so tracing the wire names adds build time and no activity.
+traced_netlist="$out/netlist_traced.v"
+sed 's|^ *wire .*;$|/* verilator tracing_off */ & /* verilator tracing_on */|' "$netlist" > "$traced_netlist.new" \
+  || fail "could not copy $netlist"
+update "$traced_netlist"
 
 # Read the design and bench lists, taking the RTL from another folder when the netlist was made from it
 rtl_root=${CHECK_RTL_ROOT:-.}
@@ -51,45 +76,99 @@ mapfile -t bench_files < <(python3 -c 'import json; [print(f) for f in json.load
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 bash scripts/gate_models.sh || fail "scripts/gate_models.sh failed"
 
-# Build a model unless its last build is newer than every input
+# Build a model unless its last build is newer than every input and had the same options
 build() {
-  local name=$1 top=$2 vlt=$3
+  local name=$1 top=$2 options=$3
   shift 3
   local binary="$out/$name/power_bench"
   if [ -x "$binary" ] && [ -z "$(find "$@" scripts/power_trace_main.cpp -newer "$binary" 2>/dev/null)" ] \
-     && [ "$(cat "$out/$name/inputs.txt" 2>/dev/null)" = "$*" ]; then
+     && [ "$(cat "$out/$name/inputs.txt" 2>/dev/null)" = "$options $*" ]; then
     echo "check_power: reusing $binary"
     return 0
   fi
   echo "check_power: building $name with Verilator"
   local start=$(date +%s)
   rm -rf "${out:?}/$name"
-  if ! verilator --cc --exe --build --timing -j "$threads" --trace-vcd \
+  if ! verilator --cc --exe --build --timing -j "$threads" $options \
        -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1ps \
        --top-module "$top" --prefix Vpower_bench --Mdir "$out/$name" -o power_bench \
-       $vlt "$@" scripts/power_trace_main.cpp > "$out/$name.build.log" 2>&1; then
+       "$@" scripts/power_trace_main.cpp > "$out/$name.build.log" 2>&1; then
     grep '%Error' "$out/$name.build.log" | head -n 20
     fail "build of $name failed, see $out/$name.build.log"
   fi
-  echo "$*" > "$out/$name/inputs.txt"
+  echo "$options $*" > "$out/$name/inputs.txt"
   echo "check_power: built $name in $(( $(date +%s) - start )) s"
 }
 
-# Build the bench on the RTL, traced without the design's inside
+# Build the bench on the RTL, traced at its ports alone
 # The bench connects every port to a signal of the same name, so the ports are read in its own scope.
-printf '`verilator_config\ntracing_off -scope "belay_ssd_tb.dut.*"\n' > "$out/ports.vlt"
-build bench_rtl belay_ssd_tb "$out/ports.vlt" build/models/fakeram_256x64.v build/models/asap7_cells.v \
-  "${rtl_files[@]}" "${bench_files[@]}"
+printf '`verilator_config\ntracing_off -scope "belay_ssd_tb.dut.*"\n' > "$out/ports.vlt.new"
+update "$out/ports.vlt"
+build bench_rtl belay_ssd_tb "--trace-vcd" "$out/ports.vlt" build/models/fakeram_256x64.v \
+  build/models/asap7_cells.v "${rtl_files[@]}" "${bench_files[@]}"
 
-# Build the port replay on the netlist, traced at every cell pin
+# Build the port replay on the netlist, traced at every cell pin into SAIF
 # Verilator 5.046 stops with an internal error (V3Localize) when it traces the bench together with a large
 # netlist, so the bench runs on the RTL and its port activity is replayed into the netlist. The replay
 # compares the core outputs with the bench run, which holds only while the netlist matches the RTL.
-build replay_netlist power_replay_tb "" build/checks/models/asap7_cells_liberty.v "$netlist" \
+# Most cell instances are named _NNNNN_, which Verilator leaves out of a trace without --trace-underscore.
+# The model is compiled at -O1 rather than -Os to shorten the build, and the SAIF writer without asserts,
+# which add a second table look-up to every traced change.
+replay_options="--trace-saif --trace-underscore -CFLAGS -DNDEBUG -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O2"
+build replay_netlist power_replay_tb "$replay_options" build/checks/models/asap7_cells_liberty.v "$traced_netlist" \
   scripts/power_replay_tb.sv
 
-# Run each workload, then replay its ports into the netlist traced over the run's window
-declare -A power
+# Replay one workload into the netlist and report its power
+measure() {
+  local test=$1 start=$2 end=$3
+  local replay=("$out/replay_netlist/power_bench" "+stimulus=$out/$test.stimulus")
+
+  # Trace the replay from the start to the window's start, then from the start to its end
+  # A SAIF trace opened late counts the time before as low and a high value at the opening as a toggle,
+  # so both traces start at time 0 and the window is their difference.
+  timeout 3600 "${replay[@]}" "+trace_file=$out/$test.head.saif" "+trace_to_ns=$start" "+stop_ns=$start" \
+    > "$out/$test.head.log" 2>&1 || { echo "check_power: test=$test: the replay up to $start ns failed"; return 1; }
+  timeout 3600 "${replay[@]}" "+trace_file=$out/$test.run.saif" "+trace_to_ns=$end" > "$out/$test.replay.log" 2>&1
+  grep -e '^replay:' "$out/$test.replay.log" | sed "s/^/check_power: test=$test /"
+  grep -q '^REPLAY PASS$' "$out/$test.replay.log" \
+    || { echo "check_power: test=$test: the netlist does not repeat the RTL run"; return 1; }
+
+  # Subtract the head from the run, line by line
+  python3 - "$out/$test.run.saif" "$out/$test.head.saif" "$out/$test.saif" <<'PYTHON' || return 1
+import re, sys
+activity = re.compile(r"^(\s*\()(\S+) \(T0 (\d+)\) \(T1 (\d+)\) (.*)\(TC (\d+)\)\)$")
+duration = re.compile(r"^\(DURATION (\d+)\)$")
+nets = 0
+with open(sys.argv[1]) as run, open(sys.argv[2]) as head, open(sys.argv[3], "w") as window:
+    for number, (line, before) in enumerate(zip(run, head), 1):
+        line, before = line.rstrip("\n"), before.rstrip("\n")
+        match, earlier = activity.match(line), activity.match(before)
+        if match and earlier and match.group(2) == earlier.group(2):
+            low, high, toggles = (int(match.group(i)) - int(earlier.group(i)) for i in (3, 4, 6))
+            window.write(f"{match.group(1)}{match.group(2)} (T0 {low}) (T1 {high}) {match.group(5)}(TC {toggles}))\n")
+            nets += 1
+        elif duration.match(line) and duration.match(before):
+            window.write(f"(DURATION {int(duration.match(line).group(1)) - int(duration.match(before).group(1))})\n")
+        elif line == before:
+            window.write(line + "\n")
+        else:
+            sys.exit(f"check_power: {sys.argv[3]}: line {number} differs between the two traces")
+    if next(run, None) is not None or next(head, None) is not None:
+        sys.exit(f"check_power: {sys.argv[3]}: the two traces differ in length")
+print(f"check_power: {sys.argv[3]} holds {nets} nets")
+PYTHON
+  rm -f "$out/$test.head.saif" "$out/$test.run.saif"
+
+  # Report the power
+  echo "check_power: test=$test: reporting power"
+  CHECK_DESIGN="$design" POWER_ACTIVITY="$out/$test.saif" POWER_SDC=constraints/belay_ssd_func.sdc \
+    POWER_SPEF="$spef" POWER_JSON="$out/$test.power.json" POWER_REPORT="$out/$test.power.rpt" \
+    openroad -no_init -exit -threads 1 scripts/check_power_ratios.tcl > "$out/$test.power.log" 2>&1 \
+    || { echo "check_power: test=$test: the power report failed, see $out/$test.power.log"; return 1; }
+}
+
+# Run each workload on the RTL and take its port changes
+declare -A window_start window_end
 for test in workload one_antenna idle; do
   log="$out/$test.log"
   ports="$out/$test.ports.vcd"
@@ -99,47 +178,48 @@ for test in workload one_antenna idle; do
   status=$?
   [ $status = 0 ] && [ "$(grep -v -e '^- ' -e '^trace: ' "$log" | tail -n 1)" = "BENCH PASS" ] \
     || fail "test=$test does not pass (exit $status), see $log"
-  from=$(sed -n 's/^FIGURE window_start_ns \([0-9]*\)$/\1/p' "$log")
-  to=$(sed -n 's/^FIGURE window_end_ns \([0-9]*\)$/\1/p' "$log")
-  [ -n "$from" ] && [ -n "$to" ] && [ "$to" -gt "$from" ] || fail "no window in $log"
-  echo "check_power: test=$test window $from to $to ns"
+  window_start[$test]=$(sed -n 's/^FIGURE window_start_ns \([0-9]*\)$/\1/p' "$log")
+  window_end[$test]=$(sed -n 's/^FIGURE window_end_ns \([0-9]*\)$/\1/p' "$log")
+  [ -n "${window_start[$test]}" ] && [ -n "${window_end[$test]}" ] \
+    && [ "${window_end[$test]}" -gt "${window_start[$test]}" ] || fail "no window in $log"
+  echo "check_power: test=$test window ${window_start[$test]} to ${window_end[$test]} ns"
   python3 scripts/vcd_ports.py "$ports" "$out/$test.stimulus" || fail "no port changes in $ports"
   rm -f "$ports"
+done
 
-  vcd="$out/$test.vcd"
-  timeout 3600 "$out/replay_netlist/power_bench" "+stimulus=$out/$test.stimulus" "+trace_file=$vcd" \
-    "+trace_from_ns=$from" "+trace_to_ns=$to" > "$out/$test.replay.log" 2>&1
-  grep -e '^replay:' "$out/$test.replay.log" | sed 's/^/    /'
-  grep -q '^REPLAY PASS$' "$out/$test.replay.log" \
-    || fail "the netlist does not repeat test=$test, see $out/$test.replay.log"
-  [ -s "$vcd" ] || fail "no trace written to $vcd"
-  echo "check_power: traced $(du -h "$vcd" | cut -f1) into $vcd"
+# Replay the three workloads at once, one thread each
+declare -A measure_pid
+for test in workload one_antenna idle; do
+  rm -f "$out/$test.saif" "$out/$test.power.json" "$out/$test.power.rpt"
+  echo "check_power: replaying test=$test into the netlist"
+  measure "$test" "${window_start[$test]}" "${window_end[$test]}" &
+  measure_pid[$test]=$!
+done
+failed=""
+for test in workload one_antenna idle; do
+  wait "${measure_pid[$test]}" || failed+=" test=$test"
+done
+[ -z "$failed" ] || fail "could not measure${failed}, see the logs in $out"
 
-  # Report the power of this workload
-  json="$out/$test.power.json"
-  rm -f "$json"
-  CHECK_DESIGN="$design" POWER_VCD="$vcd" POWER_SDC=constraints/belay_ssd_func.sdc POWER_SPEF="$spef" \
-    POWER_JSON="$json" POWER_SCOPE=power_replay_tb/dut openroad -no_init -exit -threads "$threads" scripts/check_power_ratios.tcl \
-    > "$out/$test.power.log" 2>&1 || fail "power report of test=$test failed, see $out/$test.power.log"
-  [ -s "$json" ] || fail "no power report in $json"
-  rm -f "$vcd"
-
-  # Take the standard cells' share and the annotation
-  read -r total macro annotated < <(python3 - "$json" "$out/$test.power.log" <<'PYTHON'
+# Take the standard cells' share and the annotation
+declare -A power
+for test in workload one_antenna idle; do
+  [ -s "$out/$test.power.json" ] || fail "no power report in $out/$test.power.json"
+  read -r total macro annotated < <(python3 - "$out/$test.power.json" "$out/$test.power.log" <<'PYTHON'
 import json, re, sys
 report = json.load(open(sys.argv[1]))
 log = open(sys.argv[2]).read()
 counts = dict(re.findall(r"^(\w+)\s+(\d+)$", log.split("pin activities.", 1)[-1].split("Group", 1)[0], re.M))
 pins = sum(int(count) for count in counts.values())
-annotated = 100.0 * (pins - int(counts.get("unannotated", 0))) / pins if pins else "none"
-print(report["Total"]["total"] * 1e3, report["Macro"]["total"] * 1e3, annotated)
+annotated = f"{100.0 * (pins - int(counts.get('unannotated', 0))) / pins:.2f}" if pins else "none"
+print(f"{report['Total']['total'] * 1e3:.4f} {report['Macro']['total'] * 1e3:.4f} {annotated}")
 PYTHON
-  ) || fail "could not read $json"
+  ) || fail "could not read $out/$test.power.json"
   power[$test]=$(python3 -c "print(f'{$total - $macro:.4f}')")
-  echo "check_power: test=$test total $total mW, macros $macro mW, standard cells ${power[$test]} mW, activity annotated on $annotated% of pins"
+  echo "check_power: test=$test total $total mW, SRAM macros $macro mW, standard cells ${power[$test]} mW, activity on $annotated% of pins"
   [ "$annotated" != none ] || fail "no annotation figure in $out/$test.power.log"
   python3 -c "import sys; sys.exit(0 if $annotated >= $min_annotated_pct else 1)" \
-    || fail "activity annotated on only $annotated% of pins in test=$test"
+    || fail "activity annotated on only $annotated% of pins in test=$test, at least $min_annotated_pct% needed"
 done
 
 # Judge the ratios
@@ -150,7 +230,7 @@ echo "FIGURE power_one_antenna_mw ${power[one_antenna]}"
 echo "FIGURE power_idle_mw ${power[idle]}"
 echo "FIGURE idle_power_pct $idle_pct"
 echo "FIGURE one_antenna_power_pct $one_antenna_pct"
-echo "check_power: on $design"
+echo "check_power: on $design, in $(( $(date +%s) - start_all )) s, reports in $out/*.power.rpt"
 passed=1
 if python3 -c "import sys; sys.exit(0 if $idle_pct <= $idle_limit else 1)"; then
   echo "check_power: idle is $idle_pct% of full load, at most $idle_limit%"

@@ -30,6 +30,7 @@ check-vt:
 	CHECK_DESIGN=$(VT_DESIGN) $(CHECK_OPENROAD) scripts/check_vt.tcl
 
 # Idle and one-antenna power against full load
+# POWER_TRIAL_LIMIT_PCT=1 tightens both limits to 1%, for a trial run that must fail.
 check-power:
 	CHECK_THREADS=$(CHECK_THREADS) bash scripts/check_power_ratios.sh $(POWER_DESIGN) $(POWER_SPEF)
 

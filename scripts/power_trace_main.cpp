@@ -35,6 +35,7 @@ int main(int argc, char** argv) {
     const double unitsPerNs = std::pow(10.0, -9 - contextp->timeprecision());
     const uint64_t from = static_cast<uint64_t>(numberArg(contextp.get(), "trace_from_ns=", 0) * unitsPerNs);
     const uint64_t to = static_cast<uint64_t>(numberArg(contextp.get(), "trace_to_ns=", 1e15) * unitsPerNs);
+    const uint64_t stop = static_cast<uint64_t>(numberArg(contextp.get(), "stop_ns=", 1e15) * unitsPerNs);
     std::unique_ptr<TraceFile> tracep;
     bool tracing = false;
     bool traced = false;
@@ -61,6 +62,11 @@ int main(int argc, char** argv) {
                 traced = true;
             }
         }
+        // Stop early when asked, since a trace up to the window's start needs no more
+        if (now >= stop) {
+            std::printf("trace: stopping the simulation at %.3f ns\n", now / unitsPerNs);
+            break;
+        }
         if (!topp->eventsPending()) break;
         contextp->time(topp->nextTimeSlot());
     }
@@ -68,7 +74,8 @@ int main(int argc, char** argv) {
         std::printf("trace: closing %s at the end, %.3f ns\n", file.c_str(), contextp->time() / unitsPerNs);
         tracep->close();
     }
-    if (!contextp->gotFinish()) std::printf("trace: simulation ended without $finish\n");
+    const bool stopped = contextp->time() >= stop;
+    if (!contextp->gotFinish() && !stopped) std::printf("trace: simulation ended without $finish\n");
     topp->final();
-    return contextp->gotFinish() ? 0 : 1;
+    return contextp->gotFinish() || stopped ? 0 : 1;
 }

@@ -34,8 +34,8 @@ a clock tree balanced below the clock gates, and global routing without overflow
 `make handoff`; the project's own checks.
 
 Open: detailed routing, GDS and the full `signoff` run in both modes (with `make signoff` from
-a clean checkout to its end), the IR drop, the power reports of the three workloads on the final
-netlist, `make handoff` on a routed database, and one shift-mode hold miss (-8.8 ps at global
+a clean checkout to its end), the IR drop, the power ratios and reports on the final netlist (the
+post-tree netlist passes), `make handoff` on a routed database, and one shift-mode hold miss (-8.8 ps at global
 route, on the first flop of the `pclk` scan chain). The next run routes with more of M2 to M4 kept
 in reserve and on 8 threads, and takes the 53% outline that signoff_01 measured.
 
@@ -62,7 +62,7 @@ run) and [bench_02](runs/bench_02.rst).
 | SLVT at most 32% of cells | 9.3% placed (previous synthesis) | `scripts/check_vt.tcl` |
 | Disabled antenna's datapath does not toggle | 0 toggles of 418 antenna-1 signals (RTL activity) | `make isolation` |
 | No control output unknown after reset | pass (Icarus, four-state, RTL, first jobs with antenna 1 off) | `scripts/check_xprop.sh` |
-| Idle at most 15%, one antenna at most 70% of full-load cell power | not measured on a final netlist (run signoff_01 has none) | `make check-power` |
+| Idle at most 15%, one antenna at most 70% of full-load cell power | 7.97% idle and 64.94% one antenna on the post-tree netlist, placement parasitics; not yet on the final netlist | `make check-power` |
 | Static IR drop at most 3% per rail | not measured (no routed database) | open |
 | Port budgets, exceptions, constraints | `signoff --early` passes placement, exceptions, constrained, sdc | signoff_01, placed |
 | Bench, mutants, coverage | 12 of 12 runs; mutants 29 of 30 and 17 of 20; 98.9% of lines and 98.8% of branches | `signoff run --only ...` |
