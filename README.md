@@ -30,21 +30,23 @@ in [runs/index.rst](runs/index.rst).
 Closed: specification, interface and review documents (review items R1 to R18, the last five with
 directed tests); bit-exact model and cases; full RTL at 16 lanes; the self-checking bench with
 mutants and coverage in CI; constraints for both modes; floorplan, power grid, scan stitching,
-a clock tree balanced below the clock gates, and global routing without overflow; `make signoff` and
-`make handoff`; the project's own checks.
+a clock tree balanced below the clock gates, and global routing without overflow; the project's
+own checks, with the power-ratio check now tracing every pin. `make signoff` and `make handoff`
+are written but have not yet run to their end.
 
 Open: detailed routing, GDS and the full `signoff` run in both modes (with `make signoff` from
 a clean checkout to its end), the IR drop, the power ratios and reports on the final netlist (the
 post-tree netlist passes), `make handoff` on a routed database, and one shift-mode hold miss (-8.8 ps at global
 route, on the first flop of the `pclk` scan chain). The next run routes with more of M2 to M4 kept
-in reserve and on 8 threads, and takes the 53% outline that signoff_01 measured.
+in reserve, on 8 threads (`make signoff` with its default `THREADS`), and takes the 53% outline
+that signoff_01 measured.
 
 ## Targets and measured results
 
 Figures come from run [signoff_01](runs/signoff_01.rst) (RTL of commit `22fe069`, flow of
 commit `2ca0b09`) unless the last column names another source. Bench, mutant and coverage figures
-come from `signoff run --only lock,design,bench,mutants,coverage` on commit `affe95f` (the CI dry
-run) and [bench_02](runs/bench_02.rst).
+come from `signoff run --only lock,design,bench,mutants,coverage` in the CI dry run of commit
+`4eb86b2`; [bench_02](runs/bench_02.rst) explains the mutant survivors.
 
 | Target (specification) | Measured | Where |
 |---|---|---|
