@@ -135,8 +135,10 @@ fed straight from ``scan_in[15]`` through one input buffer::
                 -8.8   slack (VIOLATED)
 
 The flow repairs hold with the functional constraints and ``scan_en`` free, and this path met its
-15 ps margin there; why it reads 24 ps worse in the shift mode has not been found yet. It needs one
-hold buffer, by ECO or by a shift-mode hold repair in the flow.
+15 ps margin there; why it reads 24 ps worse in the shift mode has not been found yet. One
+candidate: with ``scan_en`` held at 1, OpenSTA passes no edge through the clock gates, so the mean
+``pclk`` arrival from which the input budget counts is taken over the free registers alone. The
+path needs one hold buffer, by ECO or by a shift-mode hold repair in the flow.
 
 Area and the outline
 ====================
