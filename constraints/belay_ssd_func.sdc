@@ -88,7 +88,12 @@ if {[info exists ::env(SCAN_EN_FREE)]} {
 for {set chain 0} {$chain < 16} {incr chain} {
   set clock [expr {$chain == 15 ? $apb : $core}]
   if {[info exists ::env(SCAN_EN_FREE)]} {
-    set_input_delay {*}$clock 0 [get_ports "scan_in\[$chain\]"]
+    # The early arrival is 25 ps before sign-off's, so that hold on the first flop of each chain is repaired
+    # with room to spare. OpenSTA passes no edge through a clock gate whose SE is held at 1, so in shift mode
+    # the mean arrival of the gated clock, from which sign-off counts these ports, can differ from the flow's
+    # by about 20 ps (run signoff_01: func hold +12.1 ps, shift hold -8.8 ps on scan_in[15]).
+    set_input_delay {*}$clock -max 0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$clock -min -25 [get_ports "scan_in\[$chain\]"]
   }
   set_output_delay {*}$clock -max 4000 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$chain\]"]
