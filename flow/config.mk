@@ -79,6 +79,11 @@ export HOLD_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(BELAY_FLOW)/grt_layers.tcl
+# Detailed routing is bounded so that a run reaches its final database within a session: the first pass of
+# run signoff_01 took 69 minutes on 12 threads. Violations left at the bound stay in the routed database,
+# and sign-off's routing and drc items report them. Each antenna repair after it costs another pass.
+export DETAILED_ROUTE_END_ITERATION = 24
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Reports
 export SKIP_REPORT_METRICS = 1
