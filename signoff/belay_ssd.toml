@@ -28,9 +28,9 @@ reason = "scan flops are swapped in and the chains stitched after global placeme
 [power]
 workload = "test=workload"
 # Bumps at about 55 um on each rail, in a checkerboard over the block, each landing on its nearest M9 strap
-# Written by flow/bump_sources.tcl from the floorplan database.
-sources.VDD = [["M9", 27.480, 27.945], ["M9", 27.480, 139.725], ["M9", 85.080, 83.835], ["M9", 142.680, 27.945], ["M9", 142.680, 139.725], ["M9", 200.280, 83.835], ["M9", 257.880, 27.945], ["M9", 257.880, 139.725], ["M9", 296.280, 83.835]]
-sources.VSS = [["M9", 24.280, 83.835], ["M9", 81.880, 27.945], ["M9", 81.880, 139.725], ["M9", 139.480, 83.835], ["M9", 197.080, 27.945], ["M9", 197.080, 139.725], ["M9", 254.680, 83.835], ["M9", 312.280, 27.945], ["M9", 312.280, 139.725]]
+# Written by flow/bump_sources.tcl from the floorplan database of the 53% outline (commit a84ef47).
+sources.VDD = [["M9", 27.480, 27.630], ["M9", 27.480, 138.150], ["M9", 85.080, 82.890], ["M9", 142.680, 27.630], ["M9", 142.680, 138.150], ["M9", 200.280, 82.890], ["M9", 238.680, 27.630], ["M9", 238.680, 138.150], ["M9", 296.280, 82.890]]
+sources.VSS = [["M9", 24.280, 82.890], ["M9", 81.880, 27.630], ["M9", 81.880, 138.150], ["M9", 139.480, 82.890], ["M9", 197.080, 27.630], ["M9", 197.080, 138.150], ["M9", 254.680, 82.890], ["M9", 293.080, 27.630], ["M9", 293.080, 138.150]]
 
 # The 2:1 outline at 53% utilization, from run signoff_01: 21,940 um2 of cells with taps and
 # 6,320 um2 of macros give a core of 53,321 um2 (326.56 um by 163.28 um) and, with the 1.08 um
