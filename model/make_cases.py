@@ -2,8 +2,10 @@
 # Belay-SSD test case generator
 
 import argparse
+import math
 import os
 import sys
+from fractions import Fraction
 
 import numpy as np
 
@@ -24,6 +26,7 @@ KIND_CORE_RESET = 0x07
 KIND_TONE_STALL = 0x08
 
 NR, LTE, DMRS, RELEASE, APPLY = 1, 2, 3, 4, 5
+LANES = 16
 
 
 # Tone construction
@@ -214,22 +217,103 @@ def write_case(name, description, entries, occasions, root=None):
     return results, trace
 
 
-def banded_occasion(rng, n1, n2, parity):
-    # Give each 8-tone segment sum of one NR cell a magnitude in the middle of its own 512-wide band
-    # Band 4j + 2a + parity goes to I and band 63 minus that to Q, in segment j of antenna a.
+def least_norm(rows, totals):
+    # Solve rows x = totals exactly for the x of least norm, or return None when the rows are dependent
+    # Fractions keep the rounding of exact halves below the same on every machine.
+    gram = [[Fraction(int(np.dot(a, b))) for b in rows] for a in rows]
+    augmented = [line + [Fraction(total)] for line, total in zip(gram, totals)]
+    size = len(totals)
+    for column in range(size):
+        pivot = next((row for row in range(column, size) if augmented[row][column] != 0), None)
+        if pivot is None:
+            return None
+        augmented[column], augmented[pivot] = augmented[pivot], augmented[column]
+        for row in range(size):
+            if row != column and augmented[row][column] != 0:
+                factor = augmented[row][column] / augmented[column][column]
+                augmented[row] = [a - factor * b for a, b in zip(augmented[row], augmented[column])]
+    weights = [augmented[row][size] / augmented[row][row] for row in range(size)]
+    return [sum(weight * int(row[k]) for weight, row in zip(weights, rows)) for k in range(len(rows[0]))]
+
+
+def banded_occasion(rng, cells, n2):
+    # Give each 8-tone segment sum of every planted NR cell a magnitude in its own 512-wide band
+    # Band 4j + 2a + parity goes to I and band 63 minus that to Q, in segment j of antenna a. The tones of a
+    # segment are the least-norm solution for all cells at once, rounded half up, which moves each sum by at
+    # most 4, so the offsets within a band keep 8 from its edges.
     occasion = np.zeros((model.OCCASION_RES, 4), dtype=np.int64)
     occasion[127:, :] = rng.integers(-2000, 2001, (model.OCCASION_RES - 127, 4))
-    d = model.nr_sss(n1, n2)
+    references = np.array([model.nr_sss(n1, n2) for n1, _ in cells])
     for antenna in (0, 1):
         for segment in range(16):
-            band = 4 * segment + 2 * antenna + parity
             tones = np.arange(8 * segment, min(8 * segment + 8, model.SSS_RES))
-            for column, chosen in ((2 * antenna, band), (2 * antenna + 1, 63 - band)):
-                total = int(rng.choice([-1, 1])) * (512 * chosen + 256)
-                values = np.full(len(tones), total // len(tones), dtype=np.int64)
-                values[:total % len(tones)] += 1
-                occasion[tones, column] = d[tones] * values
+            for column, flip in ((2 * antenna, 0), (2 * antenna + 1, 63)):
+                totals = []
+                for _, parity in cells:
+                    band = abs(flip - (4 * segment + 2 * antenna + parity))
+                    totals.append(int(rng.choice([-1, 1])) * (512 * band + int(rng.integers(8, 504))))
+                values = least_norm(references[:, tones], totals)
+                if values is None:
+                    return None
+                occasion[tones, column] = [math.floor(value + Fraction(1, 2)) for value in values]
+    if np.abs(occasion[0:127]).max() > 32767:
+        return None
     return occasion
+
+
+def banded_cells(rng, lanes, shifts):
+    # Draw a sector ID and a cell group in each lane until every planted cell is a hit at each shift
+    while True:
+        n2 = int(rng.integers(0, 3))
+        cells = [(LANES * int(rng.integers(0, model.NR_HYPOTHESES // LANES)) + lane, parity)
+                 for lane, parity in lanes]
+        occasion = banded_occasion(rng, cells, n2)
+        if occasion is None:
+            continue
+        planted = {n1 for n1, _ in cells}
+        config = {"threshold": 0, "segment": 0}
+        if all(planted <= {n1 for _, n1 in model.nr_candidate(occasion, 3, n2, dict(config, shift=shift))[0]}
+               for shift in shifts):
+            return occasion, n2
+
+
+def squarer_coverage(trace, occasions):
+    """Bands of |u| seen at shift 0, and shifts whose rounding shows, over the reported NR hits of each lane."""
+    bands = {(lane, part): set() for lane in range(LANES) for part in (0, 1)}
+    rounded = set()
+    for item in trace:
+        if item[1] != "nr":
+            continue
+        job, _, index, hits, _, config = item
+        fields = model.decode_job(job)
+        length = model.segment_length(config["segment"])
+        shift = config["shift"]
+        for _, n1 in hits:
+            d = model.nr_sss(n1, fields["n2"])
+
+            # Form the segment sums of both parts over the enabled antennas
+            sums = ([], [])
+            for antenna in model.enabled_antennas(fields["antennas"]):
+                for start in range(0, model.SSS_RES, length):
+                    stop = min(start + length, model.SSS_RES)
+                    for part in (0, 1):
+                        tones = occasions[index][start:stop, 2 * antenna + part]
+                        sums[part].append(int(model.wrap21(int((d[start:stop] * tones).sum()))))
+            sums = [np.array(part, dtype=np.int64) for part in sums]
+
+            # Record the bands, or whether truncating one part would change the metric
+            lane = n1 % LANES
+            if shift == 0:
+                for part in (0, 1):
+                    magnitudes = np.abs(model.saturate16(sums[part]))
+                    bands[lane, part].update(int(value) >> 9 for value in magnitudes if value < 32768)
+                continue
+            rounded_energy = [(model.saturate16(model.round_shift(part, shift)) ** 2).sum() for part in sums]
+            truncated_energy = [(model.saturate16(part >> shift) ** 2).sum() for part in sums]
+            for part in (0, 1):
+                if rounded_energy[part] != truncated_energy[part]:
+                    rounded.add((lane, shift, part))
+    return bands, rounded
 
 
 def random_cell(rng):
@@ -557,15 +641,34 @@ def case_edges():
     builder.job(RELEASE, slot=nr_slot)
     builder.job(RELEASE, slot=lte_slot)
 
-    # Step the segment magnitudes of the small-tone cell through every 512-wide band, in I and in Q,
-    # over two occasions, so that its lane's squarer sees every pattern of magnitude bits 14 to 9
-    builder.apply(threshold=0, segment=0, shift=0)
-    for parity in (0, 1):
+    # Plant three cells of one sector ID in each occasion, with every 8-tone segment sum in its own band,
+    # so that each lane's squarer sees every pattern of magnitude bits 14 to 9 in I and in Q. The first six
+    # occasions hold a cell of every lane and run again at shifts 4 to 6, where the rounding shows.
+    while True:
+        lanes = [(int(lane), parity) for parity in (0, 1) for lane in rng.permutation(LANES)]
+        groups = [lanes[start:start + 3] for start in range(0, len(lanes), 3)]
+        if all(len({lane for lane, _ in group}) == len(group) for group in groups):
+            break
+    for index, group in enumerate(groups):
+        shifts = (0, 4, 5, 6) if index < 6 else (0,)
+        occasion, n2 = banded_cells(rng, group, shifts)
         slot = len(occasions) % 2
-        occasions.append(banded_occasion(rng, 201, 2, parity))
-        builder.job(NR, slot=slot, n2=2)
+        occasions.append(occasion)
+        for shift in shifts:
+            builder.apply(threshold=0, segment=0, shift=shift)
+            builder.job(NR, slot=slot, n2=n2)
         builder.job(RELEASE, slot=slot)
-    description = "R2, saturation, threshold extremes, segment codes, antenna switches, squarer bands"
+
+    # Check that the reported hits of every lane show all bands and the rounding at shifts 4 to 6
+    _, _, _, trace = model.run(builder.entries, occasions)
+    bands, rounded = squarer_coverage(trace, occasions)
+    missing = [key for key, seen in bands.items() if len(seen) < 64]
+    missing += [(lane, shift, part) for lane in range(LANES) for shift in (4, 5, 6) for part in (0, 1)
+                if (lane, shift, part) not in rounded]
+    if missing:
+        raise ValueError("edges case leaves lanes without squarer bands or rounding: %s" % missing[:8])
+    print("make_cases: edges        64 bands in I and Q and rounding at shifts 4 to 6 in all %d lanes" % LANES)
+    description = "R2, saturation, threshold extremes, segment codes, antenna switches, squarers of every lane"
     return description, builder.entries, occasions
 
 
