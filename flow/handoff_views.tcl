@@ -10,8 +10,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 
-# Read the functional constraints without the input driving cells, which the model would count into every arc
+# Read the functional constraints without the input driving cells, which the model would count into every arc.
+# The flow's setting that frees scan_en is dropped, so that the views hold the scan ports as sign-off does.
 set ::clock_tree_built 1
+unset -nocomplain ::env(SCAN_EN_FREE)
 set sdc [open $out/views.sdc w]
 foreach line [split [read [open $::env(BELAY_SDC)]] \n] {
   if {![string match "set_driving_cell*" [string trim $line]]} {
