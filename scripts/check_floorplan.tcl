@@ -280,15 +280,30 @@ if {[setting MIN_ROUTING_LAYER] ne "M2" || [setting MAX_ROUTING_LAYER] ne "M7"} 
   lappend faults "signal layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
 }
 set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $max_layer} {
-      incr high_wires
-      break
+
+  # Walk the wire and take the highest layer of its paths and of its vias' top layers
+  $decoder begin [$net getWire]
+  set top 0
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_VWIRE]} {
+      set level [[$decoder getLayer] getRoutingLevel]
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      set level [[[$decoder getTechVia] getTopLayer] getRoutingLevel]
+    } elseif {$op == $::odb::dbWireDecoder_VIA} {
+      set level [[[$decoder getVia] getTopLayer] getRoutingLevel]
+    } else {
+      continue
     }
+    set top [expr {max($top, $level)}]
+  }
+  if {$top > $max_layer} {
+    incr high_wires
   }
 }
 if {$high_wires} {
