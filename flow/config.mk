@@ -85,6 +85,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(BELAY_FLOW)/grt_layers.tcl
 export DETAILED_ROUTE_END_ITERATION = 24
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
+# ECO
+# Margins of the repair on the routed database, in ps
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
+export ECO_SLEW_MARGIN = 20
+
 # Reports
 export SKIP_REPORT_METRICS = 1
 

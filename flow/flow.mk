@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth floorplan place place-session flow-ci place-report floorplan-check early flow-picture \
-  restart-floorplan restart-place
+  restart-floorplan restart-place eco
 
 # Synthesize, floorplan and place
 synth:
@@ -66,6 +66,16 @@ restart-floorplan:
 restart-place:
 	$(ORFS) clean_place
 	$(ORFS) 3_3_place_gp
+
+# Repair the last timing misses on the routed base run, on its extraction, into the eco variant, and give
+# that variant the flow's final report and GDS
+ECO_SOURCE_DIR = $(FLOW_WORK)/results/asap7/belay_ssd/base
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/belay_ssd/eco
+eco:
+	$(MAKE) -f flow/flow.mk FLOW_VARIANT=eco ECO_SOURCE_DIR=$(ECO_SOURCE_DIR) flow-run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(MAKE) -f flow/flow.mk FLOW_VARIANT=eco flow-do-6_final.sdc flow-do-6_report flow-do-gds
 
 # Pass any other target to the flow, for example flow-cts, flow-route, flow-finish or flow-clean_cts
 flow-%:
