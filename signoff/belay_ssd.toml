@@ -19,6 +19,59 @@ sdc = ["constraints/belay_ssd_func.sdc"]
 name = "shift"
 sdc = ["constraints/belay_ssd_shift.sdc"]
 
+# Clock-domain crossings
+# The configuration handshake of the interface ("Applying a configuration"): request and acknowledge pass
+# through two-flop synchronizers, and the data on either side is held while the other side takes it.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.acknowledge", "u_apb_registers.request"]
+reason = "four-phase configuration handshake between clk and pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.stage1_q"]
+reason = "asynchronous core reset pin into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.u_sync.stage1_q"]
+reason = "asynchronous APB reset pin into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.status_hold"]
+to = ["u_apb_registers.status_capture"]
+reason = "status snapshot, held from the core's request until the acknowledge; pclk captures it once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.hold_threshold", "u_apb_registers.hold_shift", "u_apb_registers.hold_segment"]
+to = ["u_apb_registers.cfg_threshold", "u_apb_registers.cfg_shift", "u_apb_registers.cfg_segment"]
+reason = "holding copy of the shadow, frozen before the acknowledge rises; clk takes it once the synchronized acknowledge is seen"
+
+# Ports that the design leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["prdata[25]", "prdata[27]", "prdata[29]", "prdata[31]"]
+reason = "no register sets these bits: they are 0 in ID (0x55D0_0100) and unused bits of the other registers read as 0"
+
+[[allow]]
+what = "constant_output"
+names = ["result_data[40]"]
+reason = "bit 40 belongs to no field of any result word type, and bits not listed for a type are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["pprot"]
+reason = "the interface ignores APB protection"
+
+[[allow]]
+what = "unread_input"
+names = ["pstrb[2]", "pstrb[3]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the read-write registers hold bits 15:0 at most, so bytes 2 and 3 of a write are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
