@@ -98,7 +98,8 @@ R17 failed its test and was fixed in the sequencer.
      - moderate
      - A status snapshot returned on the configuration handshake, a qualified crossing with the
        same bound.
-     - The crossings check of the first full sign-off run. Open until that run.
+     - The crossings check on the final netlist of run signoff_02, with the snapshot listed as a
+       qualified crossing behind the handshake's synchronizers: passes.
    * - R11
      - The tone port has no occasion marker, so a source that resumes mid-occasion after a
        core reset misframes all later occasions.

@@ -16,14 +16,21 @@ place_02_     b446ac8     placed, repair  -1.5             -0.007           -16.
 cts_01_       b446ac8     clock tree      -56.7            not read         -179.5     not run   not run  +4.8%
 signoff_01_   22fe069     clock tree      +0.7             0                +3.7       not run   not run  not read
 signoff_01_   22fe069     global route    +0.8             0                +15.0      0         not run  not read
+signoff_02_   22fe069     clock tree      -12.2            not read         -7.6       not run   not run  not read
+signoff_02_   22fe069     global route    +0.6             0                +15.0      0         not run  not read
+signoff_02_   22fe069     sign-off        -27.2            -0.308           -0.5       0         0        21,771
 ============  ==========  ==============  ===============  ===============  =========  ========  =======  =========
 
 .. _place_01: place_01.rst
 .. _place_02: place_02.rst
 .. _cts_01: cts_01.rst
 .. _signoff_01: signoff_01.rst
+.. _signoff_02: signoff_02.rst
 
-Area counts standard cells without taps. Overflow and DRC are not reported before global routing.
+The tree and global-route rows read the flow's own constraints, in which hold carries a 15 ps
+margin and the scan inputs 25 ps more. The sign-off row is ``signoff``'s, on the extracted final
+database, with setup at SS and hold at FF. Area counts standard cells without taps, except in the
+sign-off row, which gives ``signoff``'s cell area. Overflow and DRC are not reported before global routing.
 Run bench_01_ records the bench, mutants and coverage, and run bench_02_ the tests added for the
 survivors of the mutants run on the RTL of ``22fe069``.
 

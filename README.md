@@ -7,7 +7,7 @@ PBCH-DMRS hypotheses and writes smoothed channel estimates and two phasors. It a
 FFT engine's 256-bit symbol bus through two register stages. The block is hardened flat on ASAP7
 with OpenROAD-flow-scripts at 1105.92 MHz, with nine 256x64 SRAM macros.
 
-![Placed layout of run signoff_01](runs/signoff_01_placed.png)
+![Final layout of run signoff_02](runs/signoff_02_final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, formats and
 registers in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -16,12 +16,30 @@ registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The block is **not signed off**. The first full run, [signoff_01](runs/signoff_01.rst), took the design through a
-clock tree that is now balanced below the clock gates and through global routing with no
-overflow, where setup (+0.3 ps) and hold (+12.1 ps) are met in `func` on global-route
-parasitics. Its detailed routing filled the machine's memory and was stopped after the first
-pass, so there is no routed database, GDS or full `signoff` result yet. Every check that needs
-them stands in [signoff/pending](signoff/pending) with its reason.
+The block is **not signed off**. Run [signoff_02](runs/signoff_02.rst) took the design from a
+clean checkout through `make signoff` to GDS and ran `signoff` in full in both modes, with every
+own check beside it. Its verdict is SIGNOFF FAIL. Six checks have real misses, which stand in
+[signoff/pending](signoff/pending) with their figures:
+
+- setup at the slow corner misses by 27.2 ps on 28 endpoints, and hold at the fast corner by
+  0.5 ps on one input;
+- 167 pins exceed the 0.32 ns slew limit at the slow corner;
+- static IR drop is 7.58% on VDD and 7.66% on VSS, against 3%;
+- the RTL check finds 3,499 of 19,857 registers whose next states differ from the RTL or have no
+  partner, which has not been analysed yet;
+- two checks, structure and crossings, missed only for want of entries in the configuration, which
+  now lists the ports and crossings (a rerun of those checks passes).
+
+The other failures of that run are pending rows of signoff_01 that nothing failed under any more,
+and which are now removed. Detailed routing converged with no violation and `routing`, `drc`,
+`lvs`, `antenna`, `grid`, `placement`, `macros`, `equiv`, `gatesim`, `power`, `corners` and
+`goals` pass. The own floorplan check failed in that run on a script fault, since mended; it
+passes on the run's final database.
+
+The ECO stage (`make -f flow/flow.mk eco`) repairs slew, setup and hold on the routed database's
+extraction and routes the changed nets again. On the run's database its repair reached +6.1 ps
+setup and +10.1 ps hold before routing; it has not yet run to its end, and `make signoff` does not
+call it yet.
 
 The RTL is frozen at commit `22fe069` (the files under `rtl/` have not changed since). From here
 an RTL change needs a reason from a report, a review or a failing test, recorded with the change
@@ -29,45 +47,43 @@ in [runs/index.rst](runs/index.rst).
 
 Closed: specification, interface and review documents (review items R1 to R18, the last five with
 directed tests); bit-exact model and cases; full RTL at 16 lanes; the self-checking bench with
-mutants and coverage in CI; constraints for both modes; floorplan, power grid, scan stitching,
-a clock tree balanced below the clock gates, and global routing without overflow; the project's
-own checks, with the power-ratio check now tracing every pin. `make signoff` and `make handoff`
-are written but have not yet run to their end.
+mutants and coverage in CI; constraints for both modes; floorplan at the 53% outline, power grid,
+scan stitching, a clock tree balanced below the clock gates, routing on M2 to M7 without
+violations, GDS; `make signoff` from a clean checkout to its end; the project's own checks on the
+final netlist (power ratios, gating, SLVT share, scan shift, four-state run, isolation,
+floorplan).
 
-Open: detailed routing, GDS and the full `signoff` run in both modes (with `make signoff` from
-a clean checkout to its end), the IR drop, the power ratios and reports on the final netlist (the
-post-tree netlist passes), `make handoff` on a routed database, and one shift-mode hold miss (-8.8 ps at global
-route, on the first flop of the `pclk` scan chain). The next run routes with more of M2 to M4 kept
-in reserve, on 8 threads (`make signoff` with its default `THREADS`), and takes the 53% outline
-that signoff_01 measured.
+Open: the timing, slew and IR drop misses above, the RTL check, the ECO stage's first full run,
+and `make handoff` (written, not yet run on a routed database).
 
 ## Targets and measured results
 
-Figures come from run [signoff_01](runs/signoff_01.rst) (RTL of commit `22fe069`, flow of
-commit `2ca0b09`) unless the last column names another source. Bench, mutant and coverage figures
-come from `signoff run --only lock,design,bench,mutants,coverage` in the CI dry run of commit
-`4eb86b2`; [bench_02](runs/bench_02.rst) explains the mutant survivors.
+Figures come from run [signoff_02](runs/signoff_02.rst) (RTL of commit `22fe069`, flow of commit
+`f72c1b1`, `signoff` and own checks at commit `3a200b0`) unless the last column names another
+source. Bench, mutant and coverage figures come from that run's `signoff`; [bench_02](runs/bench_02.rst)
+explains the mutant survivors.
 
 | Target (specification) | Measured | Where |
 |---|---|---|
-| Core clock 1105.92 MHz (904.2 ps), setup at SS with 5% OCV and 27 ps uncertainty | +0.3 ps in `func` at global route, on global-route parasitics; no extracted timing yet | signoff_01, global route |
-| Hold at SS and FF, 8 ps uncertainty | +12.1 ps in `func` and -8.8 ps in `shift` at global route; 10,947 hold buffers at the tree and 661 at global route | signoff_01 |
-| Clock tree | every group of flops between 439 and 497 ps at the slow corner, around a 456.9 ps target, before repair; 95 clock gates split into 137 clones, 883 balancing buffers | signoff_01, `flow/clock_balance.tcl` |
-| Routing on M2 to M7 | global route: 0 overflow, 24.5% of resources; detailed route stopped after its first pass with 41,277 violations | signoff_01 |
+| Core clock 1105.92 MHz (904.2 ps), setup at SS with 5% OCV and 27 ps uncertainty | -27.2 ps in `func` at SS on 28 endpoints (+137.5 ps at TT, +192.8 ps at FF); `shift` +1,335.6 ps | `signoff`, slack (open) |
+| Hold at SS, TT and FF, 8 ps uncertainty | +8.4, +4.8 and -0.5 ps in both modes; the miss is one input, `tone_data[15]` | `signoff`, slack (open) |
+| Slew at most 0.32 ns | 167 pins over at SS (worst 0.437 ns), 10 at TT, 15 at FF | `signoff`, electrical (open) |
+| Clock tree | skew 81.9 ps and latency 403.3 ps on `clk` at SS; 94 clock gates split into 149 clones, 870 balancing buffers | `signoff`, clocks (pass) |
+| Routing on M2 to M7 | global route 0 overflow; detailed route 0 violations after 8 passes; `routing`, `antenna`, `drc` (0 judged markers) and `lvs` pass | `signoff` |
+| Static IR drop at most 3% per rail | 7.58% on VDD and 7.66% on VSS | `signoff`, ir (open) |
 | Full-load occasion within 6,400 cycles | 5,992 cycles (`FIGURE occasion_cycles`) | bench `test=workload` |
-| About 48,000 placed cells (plan) | 133,671 synthesized, 159,849 at global route with taps; planned size corrected (specification, "Size") | signoff_01 |
-| 53% utilization, 2:1 core | 51.1% of a 332.64 x 166.32 um core at global route; the 53% outline (326.56 x 163.28 um core, die 54,384 um2) is adopted for the next run and held as a goal | signoff_01 |
+| About 48,000 placed cells (plan) | 135,301 synthesized, 153,396 placed; planned size corrected (specification, "Size") | `signoff`, size |
+| 53% utilization, 2:1 core | 52.8% of a 327.24 x 163.62 um core; die 54,608 um2 against the 54,700 um2 goal | `signoff`, goals; `make floorplan-check` |
 | Nine 256x64 SRAMs, at least 6,320 um2 of macros | 6,320.2 um2, R0 and MY only | `make floorplan-check` |
-| Pin sides, bus band, signal layers M2 to M7, supply pins on M9 | all pass on the placed database | `make floorplan-check` |
-| Full scan, 16 chains | 16 chains (15 of 1,248 or 1,249 flops on clk, 1 of 71 on pclk) | `make floorplan-check` |
-| At least 90% of flops behind clock gates | 98.88% on the synthesized netlist of the previous synthesis | `scripts/check_gating.tcl` |
-| SLVT at most 32% of cells | 9.3% placed (previous synthesis) | `scripts/check_vt.tcl` |
-| Disabled antenna's datapath does not toggle | 0 toggles of 418 antenna-1 signals (RTL activity) | `make isolation` |
-| No control output unknown after reset | pass (Icarus, four-state, RTL, first jobs with antenna 1 off) | `scripts/check_xprop.sh` |
-| Idle at most 15%, one antenna at most 70% of full-load cell power | 7.97% idle and 64.94% one antenna on the post-tree netlist, placement parasitics; not yet on the final netlist | `make check-power` |
-| Static IR drop at most 3% per rail | not measured (no routed database) | open |
-| Port budgets, exceptions, constraints | `signoff --early` passes placement, exceptions, constrained, sdc | signoff_01, placed |
-| Bench, mutants, coverage | 12 of 12 runs; mutants 29 of 30 and 17 of 20; 98.9% of lines and 98.8% of branches | `signoff run --only ...` |
+| Pin sides, bus band, signal layers M2 to M7, supply pins on M9 | all pass on the final database | `make floorplan-check` |
+| Full scan, 16 chains | 16 chains (15 of 1,248 or 1,249 flops on clk, 1 of 71 on pclk); every chain shifts through its length in the final netlist | `make floorplan-check`, `make check-scan` |
+| At least 90% of flops behind clock gates | 98.97% | `make check-gating` |
+| SLVT at most 32% of cells | 15.81% of 153,396 cells | `make check-vt` |
+| Disabled antenna's datapath does not toggle | 0 toggles of 514 antenna-1 signals (RTL activity) | `make isolation` |
+| No control output unknown after reset | pass (Icarus, four-state, RTL, first jobs with antenna 1 off) | `make check-xprop` |
+| Idle at most 15%, one antenna at most 70% of full-load cell power | 8.66% idle and 64.81% one antenna, final netlist, extracted parasitics, typical corner | `make check-power` |
+| Port budgets, exceptions, constraints | `sdc`, `constrained` and `exceptions` pass in both modes | `signoff` |
+| Bench, mutants, coverage | 12 of 12 runs on RTL and on both netlists; mutants 29 of 30 and 17 of 20; 98.9% of lines and 98.8% of branches | `signoff` |
 
 ## Tools
 
