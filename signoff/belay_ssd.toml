@@ -3,10 +3,14 @@ include = "signoff/belay_ssd.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout variant to judge: base, or eco for the ECO stage's result (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/belay_ssd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/belay_ssd/base/6_final.odb"
-gds = "build/flow/results/asap7/belay_ssd/base/6_final.gds"
+odb = "build/flow/results/asap7/belay_ssd/$variant/6_final.odb"
+gds = "build/flow/results/asap7/belay_ssd/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
