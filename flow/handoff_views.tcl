@@ -3,7 +3,7 @@
 # Run once for each corner, with CORNERS set to that corner alone. With several corners loaded, the fast
 # view would get the slow clock-to-output and hide hold misses at the top.
 source $::env(SCRIPTS_DIR)/load.tcl
-set corner $::env(CORNERS)
+set view_corner $::env(CORNERS)
 set out $::env(HANDOFF_DIR)
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -27,9 +27,9 @@ read_spef $::env(HANDOFF_SPEF)
 
 # Write the model, with the source latency left to the top
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name belay_ssd_$corner -cell_name belay_ssd $out/belay_ssd_$corner.lib
-puts "Wrote $out/belay_ssd_$corner.lib"
-if {$corner eq "slow"} {
+write_timing_model -library_name belay_ssd_$view_corner -cell_name belay_ssd $out/belay_ssd_$view_corner.lib
+puts "Wrote $out/belay_ssd_$view_corner.lib"
+if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/belay_ssd.lef
   puts "Wrote $out/belay_ssd.lef"
 }
