@@ -116,8 +116,15 @@ SHA256SUMS file:
 - SDC constraints for the ``func`` and ``shift`` modes.
 
 The SDC files take their port budgets from the mean clock arrival at the block's registers with
-a procedure that the sign-off tool provides. Give your own equivalent, or the arrival figure of
-the run, where that tool is not installed.
+a procedure that the sign-off tool provides. Give your own equivalent, or the arrival figures of
+the run, where that tool is not installed. Run signoff_02 measured these mean arrivals:
+
+=====  ========  ========  ========
+Clock  SS (ps)   TT (ps)   FF (ps)
+=====  ========  ========  ========
+clk    403.3     298.0     237.8
+pclk   149.4     110.9     89.1
+=====  ========  ========  ========
 
 The SRAMs have a typical view only, with a 10% derate applied. Timing figures on paths through
 them, in the Liberty model and in the sign-off reports alike, are therefore estimates.

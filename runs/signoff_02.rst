@@ -206,8 +206,19 @@ Standard-cell power is 66.97 mW at full load, 43.40 mW with one antenna and 5.80
 SRAMs are left out of the ratios. ``signoff``'s own power check counts 55.1 mW in the SRAMs for
 the same workload, against 28.0 mW here, which has not been explained yet.
 
+Hand-off views
+==============
+
+``make handoff`` then ran on the final database of the run and passed. It wrote the LEF
+abstract, the slow and the fast Liberty views (one session a corner, from the functional
+constraints with ``scan_en`` held at 0 and no driving cell), the GDS, netlist, SPEF and both
+modes' constraints, with their checksums, in about three minutes. The first run stopped on a
+script fault (the flow's Liberty reader unsets a variable named ``corner``), which is mended. The
+corners' views differ as they should. The clock-to-output of ``result_valid`` at the smallest
+load is 615.1 ps in the slow view and 332.8 ps in the fast one.
+
 What did not run
 ================
 
-``make handoff``, and the ECO stage past its repair (see the README). The picture,
+The ECO stage past its repair (see the README). The picture,
 ``signoff_02_final.png``, is of the final database.

@@ -53,8 +53,12 @@ violations, GDS; `make signoff` from a clean checkout to its end; the project's 
 final netlist (power ratios, gating, SLVT share, scan shift, four-state run, isolation,
 floorplan).
 
-Open: the timing, slew and IR drop misses above, the RTL check, the ECO stage's first full run,
-and `make handoff` (written, not yet run on a routed database).
+`make handoff` ran on the final database of signoff_02 and wrote the LEF, the slow and fast
+Liberty views, GDS, netlist, SPEF and constraints (runs/signoff_02.rst, "Hand-off views"). They
+come from a layout that is not signed off.
+
+Open: the timing, slew and IR drop misses above, the RTL check, and the ECO stage's first full
+run.
 
 ## Targets and measured results
 
