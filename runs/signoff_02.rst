@@ -165,8 +165,9 @@ netlist then passes both checks apart from their old pending rows.
 The IR drop reads a median of 20.2 mV (2.9%) over the 362,787 nodes of VDD and up to 53 mV in
 the west third of the die, where the tone-bank SRAMs and the lanes' inputs sit. East of x = 150 um
 the worst drop of each 50 um by 40 um tile is 14 to 25 mV. Each bump is modelled as one point on
-one M9 strap, and the grid in the west needs more straps or more feed points, which is the next
-floorplan change.
+one M9 strap. The check draws the SRAMs' power from their Liberty view, 6.1 mW each (55.1 mW in
+all), while the specification takes 3 mW an SRAM for this figure. The grid in the west needs more
+straps or more feed points, which is the next floorplan change.
 
 The RTL check's 40 differing registers are bits of the pass descriptors in the decision unit,
 ``descriptor_base``, whose low four bits are always written 0 (``pass_index * LANES``). A
