@@ -218,8 +218,26 @@ script fault (the flow's Liberty reader unsets a variable named ``corner``), whi
 corners' views differ as they should. The clock-to-output of ``result_valid`` at the smallest
 load is 615.1 ps in the slow view and 332.8 ps in the fast one.
 
+ECO, stopped
+============
+
+``make -f flow/flow.mk eco`` then started on the run's final database and the flow's extraction,
+which give the same worst setup slack as ``signoff`` (-27.2 ps, -308.3 ps in all). Its repair took
+five minutes and reached::
+
+   [INFO RSZ-0038] Inserted 241 buffers in 172 nets.
+   [INFO RSZ-0032] Inserted 56 hold buffers.
+   eco: 2988 nets to route again
+   worst slack max 6.1
+   worst slack min 10.1
+
+These slacks read the changed nets with estimated parasitics. The incremental global route then
+took 27 minutes on one thread, and the detailed route's first pass went over the whole die, at
+10% after 3.5 minutes and 23.5 GB. It was stopped there, since it could not be finished and judged
+within the session, so the ECO has no result yet. A round therefore costs about an hour and a half.
+
 What did not run
 ================
 
-The ECO stage past its repair (see the README). The picture,
+The ECO stage past its first routing pass, and ``signoff`` on its result. The picture,
 ``signoff_02_final.png``, is of the final database.

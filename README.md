@@ -38,8 +38,9 @@ passes on the run's final database.
 
 The ECO stage (`make -f flow/flow.mk eco`) repairs slew, setup and hold on the routed database's
 extraction and routes the changed nets again. On the run's database its repair reached +6.1 ps
-setup and +10.1 ps hold before routing; it has not yet run to its end, and `make signoff` does not
-call it yet.
+setup and +10.1 ps hold before routing, with 2,988 nets to route again. It was stopped in its
+detailed route for lack of time, so it has no result yet, and `make signoff` does not call it yet.
+`signoff run signoff/belay_ssd.toml -D variant=eco` judges its result.
 
 The RTL is frozen at commit `22fe069` (the files under `rtl/` have not changed since). From here
 an RTL change needs a reason from a report, a review or a failing test, recorded with the change
