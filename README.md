@@ -16,9 +16,10 @@ registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The block is **not signed off**. Run [signoff_02](runs/signoff_02.rst) took the design from a
-clean checkout through `make signoff` to GDS and ran `signoff` in full in both modes, with every
-own check beside it. Its verdict is SIGNOFF FAIL. Six checks have real misses, which stand in
+The block is **not signed off**. Run [signoff_02](runs/signoff_02.rst) rebuilt the design in a
+clean checkout, with an empty build folder, to GDS (the flow's targets up to detailed routing, so
+that the router could run on 12 threads, then `make signoff`), and ran `signoff` in full in both
+modes with every own check beside it. Its verdict is SIGNOFF FAIL. Six checks have real misses, which stand in
 [signoff/pending](signoff/pending) with their figures:
 
 - setup at the slow corner misses by 27.2 ps on 28 endpoints, and hold at the fast corner by
