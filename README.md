@@ -114,8 +114,9 @@ comes from the full flow (`make place`, `make place-report`).
 
 `make signoff` rebuilds the layout from the checkout to GDS, runs `signoff` in full in both modes
 and, beside it, every own check, and writes `build/signoff/summary.txt`; `make signoff
-SIGNOFF_RECORD=--record` also renews `runs/signoff.csv`. It runs outside CI and takes several
-hours. `make handoff` writes the hand-off views of a routed database to `build/handoff/`.
+SIGNOFF_RECORD=--record` also renews `runs/signoff.csv`. It runs outside CI and takes about five
+hours. Detailed routing alone took 2 hours 10 minutes on 12 threads in run signoff_02 and peaked
+at 47.8 GB, so give a 48 GB machine some swap. `make handoff` writes the hand-off views of a routed database to `build/handoff/`.
 
 Other targets: `make bench` (the twelve bench runs), `make isolation` (the disabled-antenna toggle
 check), `make place`, `make floorplan-check`, `make early`, and `make check-own` (the project's own
