@@ -88,10 +88,3 @@ workload = "test=workload"
 # Written by flow/bump_sources.tcl from the floorplan database of the 53% outline (commit a84ef47).
 sources.VDD = [["M9", 27.480, 27.630], ["M9", 27.480, 138.150], ["M9", 85.080, 82.890], ["M9", 142.680, 27.630], ["M9", 142.680, 138.150], ["M9", 200.280, 82.890], ["M9", 238.680, 27.630], ["M9", 238.680, 138.150], ["M9", 296.280, 82.890]]
 sources.VSS = [["M9", 24.280, 82.890], ["M9", 81.880, 27.630], ["M9", 81.880, 138.150], ["M9", 139.480, 82.890], ["M9", 197.080, 27.630], ["M9", 197.080, 138.150], ["M9", 254.680, 82.890], ["M9", 293.080, 27.630], ["M9", 293.080, 138.150]]
-
-# The 2:1 outline at 53% utilization, from run signoff_01: 21,940 um2 of cells with taps and
-# 6,320 um2 of macros give a core of 53,321 um2 (326.56 um by 163.28 um) and, with the 1.08 um
-# margins, a die of 54,384 um2. The bound leaves 0.6% for rounding to whole rows and sites.
-[[goal]]
-figure = "die_area_um2"
-max = 54700.0
