@@ -42,6 +42,9 @@ export CORE_UTILIZATION_PLAN = 53
 # 19,744 um2 synthesized and swapped to scan, 10.2%. With it the core comes out at the 53% outline.
 export LAYOUT_GROWTH_PCT = 10
 export CORE_MARGIN_UM = 1.08
+# The outline adopted at RTL freeze (run signoff_02, 52.8%), held fixed so that the power grid and the
+# supply feed points in the sign-off configuration stay in place when synthesis moves by a few cells
+export CORE_OUTLINE_UM = 327.24 163.62
 export PRE_FLOORPLAN_TCL = $(BELAY_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(BELAY_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(BELAY_FLOW)/scan_swap.tcl
@@ -74,6 +77,10 @@ export POST_CTS_TCL = $(BELAY_FLOW)/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN = 15
+# Setup is repaired at the tree and at global route with 30 ps to spare. On run signoff_02's routed database
+# the worst endpoints read 28 ps worse on the extraction than the flow had them at global route (+0.6 against
+# -27.2 ps), from the routed length of high-fanout nets and the gated subtrees' arrivals.
+export SETUP_SLACK_MARGIN = 30
 
 # Routing
 export MIN_ROUTING_LAYER = M2

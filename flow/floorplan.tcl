@@ -60,6 +60,13 @@ puts [format "  macros                %9.1f um2" $macro_area]
 puts [format "  total                 %9.1f um2, core %.1f um2" $total $core_area]
 puts [format "  %d rows: %.2f um by %.2f um" $rows $width $height]
 
+# Keep the adopted outline when one is set, so that the grid and its feed points stay where they were planned
+if {[info exists ::env(CORE_OUTLINE_UM)]} {
+  lassign $::env(CORE_OUTLINE_UM) width height
+  puts [format "  adopted core %.2f um by %.2f um, %.1f%% utilization" $width $height \
+    [expr {100.0 * $total / ($width * $height)}]]
+}
+
 # Set the outline for the flow's own floorplan step
 set margin $::env(CORE_MARGIN_UM)
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
