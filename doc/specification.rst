@@ -630,12 +630,76 @@ left about 254 pin slots for the 257 ``bus_out`` pins, and a 20 µm band gives a
 Power
 =====
 
-Standard-cell rails are on M1 and M2. Straps on M5 and M6 reach the rails and the SRAMs' M4
-supply pins, and a mesh on M8 and M9 carries the supply, with the block's supply pins on M9.
-Signals route on M2 to M7, and no signal goes above M7.
+Static IR drop must stay within 3% per rail at the full-load power, with each SRAM at its Liberty
+power (about 3 mW at the core clock). This limit covers the block's grid, from the bump pads on
+its M9 straps to the cells.
 
-Static IR drop must stay within 3% per rail at the full-load power, taking 3 mW for each SRAM.
-This limit covers the block's grid, from its M9 pins to the cells.
+Grid
+----
+
+``flow/pdn.tcl`` builds the grid at the floorplan. Standard-cell rails run on M1 and M2, straps
+on M5 and M6 reach the rails and the SRAMs' M4 supply pins, sparse M7 straps join M6 to M8, and a
+dense mesh on M8 and M9 spreads the current from the bumps. The block's supply pins are its M9
+straps. Signals route on M2 to M7 and never above, so the mesh can take most of M8 and M9.
+
+=====  ==========  ==========  ==========  ================  ====================
+Layer  Direction   Width (µm)  Pitch (µm)  One rail (Ω/sq)   Signal tracks taken
+=====  ==========  ==========  ==========  ================  ====================
+M1/M2  rails       0.018       0.54        follow the rows
+M5     vertical    0.12        2.16        8.3               27%
+M6     horizontal  0.288       4.32        5.7               21%
+M7     vertical    0.544       19.2        14.2              7%
+M8     horizontal  2.0         6.0         1.20
+M9     vertical    3.0         8.0         1.07
+=====  ==========  ==========  ==========  ================  ====================
+
+Each pitch holds one VDD and one VSS strap. The rail figure is the sheet resistance of one net's
+straps, at sign-off's 0.401 Ω/sq for M7 to M9 and 0.463 and 0.38 Ω/sq for M5 and M6. M8 straps
+are at the layer's 2.0 µm maximum width, with the 1.0 µm spacing that wide M8 and M9 need.
+
+Current and drop budget
+-----------------------
+
+Run signoff_02 drew 120.6 mW at full load with 3 mW added to each SRAM's Liberty power, 172 mA on
+each rail at 0.7 V (2.25 W/mm² over the core). The tone banks and the logic between them draw
+52.9 mW on about 9,000 µm² in the north-west (5.9 W/mm²), and the rest of the core 1.5 W/mm².
+With the SRAMs at their Liberty power alone the block draws 93.6 mW.
+
+That run's grid had 1.6 µm M8 and M9 straps at 19.2 µm, and each bump entered it at one point. It
+dropped 53.0 mV (7.58%) on VDD and 53.6 mV (7.66%) on VSS at the tone banks. With layers made
+nearly ideal in turn, the worst VDD pin lost 48.7 mV in the feed, M9, V8 and M8, 3.6 mV from M7
+to M5 and 0.8 mV below M5. A bump of current *I* into a mesh of sheet resistance *R*\ :sub:`s`
+loses about (*I R*\ :sub:`s` / 2π) ln(*r*\ :sub:`cell` / *r*\ :sub:`pad`), where *r*\ :sub:`cell`
+is the radius that the bump serves (about 40 µm) and *r*\ :sub:`pad` the radius of its entry.
+At 19 mA a bump this gives about 50 mV for the old mesh. The new mesh lowers *R*\ :sub:`s`
+about fourfold, and a 16 µm pad on two straps raises *r*\ :sub:`pad` from under 1 µm to about
+6 µm.
+
+The 3% limit (21 mV) is shared out as below, at the full power above.
+
+============================================  ==========
+Part of the path                              Budget
+============================================  ==========
+Bump pads into M9, M9, V8 and M8              1.2%
+M7 to M5 with their vias                      0.6%
+M4 pins, M1 and M2 rails and their vias       0.2%
+Margin                                        1.0%
+============================================  ==========
+
+On signoff_02's placement and power the new grid and feed read 9.2 mV (1.31%) on VDD and
+11.1 mV (1.59%) on VSS, median 2.2 mV, with ``scripts/estimate_ir.tcl``. That estimate repeats
+the static analysis on a database with a rebuilt grid and reproduced signoff_02's own figures to
+0.1 mV. M7 straps at 9.6 µm would read 1.22% and 1.29% but take 15% of the M7 tracks.
+
+Feed model
+----------
+
+The parent provides flip-chip bumps on a 50 µm square array centred on the die, VDD and VSS on
+alternate sites in a checkerboard: 7 by 3 sites, 11 VDD and 10 VSS, the first at
+(14.70, 32.89) µm. Each bump has a 16 µm square pad above M9 that lands on the two M9 straps of
+its net beneath it. ``flow/bump_sources.tcl`` writes this model as the sign-off configuration's
+feed points, one for every 3.0 µm of strap under a pad, and stops on a pad that lies over no
+strap of its net.
 
 The power targets are measured on the final netlist with the activity of three testbench
 workloads:

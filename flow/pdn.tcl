@@ -8,14 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid: M1 and M2 rails, M5 and M6 straps, an M8 and M9 mesh with the supply pins on M9
 # Sparse M7 straps join M6 to M8, which run the same way and cannot meet by vias alone.
+# M8 and M9 carry no signals, so their straps cover two thirds of M8 and three quarters of M9. M8 stays at
+# its 2.0 um maximum width, and every 16 um bump pad lands on two M9 straps of its net.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 19.2 -offset 9.6
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 3.0 -spacing 1.0 -pitch 8.0 -offset 1.0 -extend_to_boundary
 
 # Connect the layers
 # The V6 and V8 arrays are spread beyond pdngen's default pitch, which breaks the cut spacing rules of the

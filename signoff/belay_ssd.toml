@@ -84,7 +84,7 @@ reason = "scan flops are swapped in and the chains stitched after global placeme
 
 [power]
 workload = "test=workload"
-# Bumps at about 55 um on each rail, in a checkerboard over the block, each landing on its nearest M9 strap
-# Written by flow/bump_sources.tcl from the floorplan database of the 53% outline (commit a84ef47).
-sources.VDD = [["M9", 27.480, 27.630], ["M9", 27.480, 138.150], ["M9", 85.080, 82.890], ["M9", 142.680, 27.630], ["M9", 142.680, 138.150], ["M9", 200.280, 82.890], ["M9", 238.680, 27.630], ["M9", 238.680, 138.150], ["M9", 296.280, 82.890]]
-sources.VSS = [["M9", 24.280, 82.890], ["M9", 81.880, 27.630], ["M9", 81.880, 138.150], ["M9", 139.480, 82.890], ["M9", 197.080, 27.630], ["M9", 197.080, 138.150], ["M9", 254.680, 82.890], ["M9", 293.080, 27.630], ["M9", 293.080, 138.150]]
+# Flip-chip bumps at 50 um in a checkerboard, each with a 16 um pad that feeds every M9 strap of its net
+# under it. Written by flow/bump_sources.tcl from the floorplan database of the adopted outline.
+sources.VDD = [["M9", 22.080, 26.490], ["M9", 22.080, 29.690], ["M9", 22.080, 32.890], ["M9", 22.080, 36.090], ["M9", 22.080, 39.290], ["M9", 14.080, 26.490], ["M9", 14.080, 29.690], ["M9", 14.080, 32.890], ["M9", 14.080, 36.090], ["M9", 14.080, 39.290], ["M9", 22.080, 126.490], ["M9", 22.080, 129.690], ["M9", 22.080, 132.890], ["M9", 22.080, 136.090], ["M9", 22.080, 139.290], ["M9", 14.080, 126.490], ["M9", 14.080, 129.690], ["M9", 14.080, 132.890], ["M9", 14.080, 136.090], ["M9", 14.080, 139.290], ["M9", 70.080, 76.490], ["M9", 70.080, 79.690], ["M9", 70.080, 82.890], ["M9", 70.080, 86.090], ["M9", 70.080, 89.290], ["M9", 62.080, 76.490], ["M9", 62.080, 79.690], ["M9", 62.080, 82.890], ["M9", 62.080, 86.090], ["M9", 62.080, 89.290], ["M9", 118.080, 26.490], ["M9", 118.080, 29.690], ["M9", 118.080, 32.890], ["M9", 118.080, 36.090], ["M9", 118.080, 39.290], ["M9", 110.080, 26.490], ["M9", 110.080, 29.690], ["M9", 110.080, 32.890], ["M9", 110.080, 36.090], ["M9", 110.080, 39.290], ["M9", 118.080, 126.490], ["M9", 118.080, 129.690], ["M9", 118.080, 132.890], ["M9", 118.080, 136.090], ["M9", 118.080, 139.290], ["M9", 110.080, 126.490], ["M9", 110.080, 129.690], ["M9", 110.080, 132.890], ["M9", 110.080, 136.090], ["M9", 110.080, 139.290], ["M9", 166.080, 76.490], ["M9", 166.080, 79.690], ["M9", 166.080, 82.890], ["M9", 166.080, 86.090], ["M9", 166.080, 89.290], ["M9", 158.080, 76.490], ["M9", 158.080, 79.690], ["M9", 158.080, 82.890], ["M9", 158.080, 86.090], ["M9", 158.080, 89.290], ["M9", 222.080, 26.490], ["M9", 222.080, 29.690], ["M9", 222.080, 32.890], ["M9", 222.080, 36.090], ["M9", 222.080, 39.290], ["M9", 214.080, 26.490], ["M9", 214.080, 29.690], ["M9", 214.080, 32.890], ["M9", 214.080, 36.090], ["M9", 214.080, 39.290], ["M9", 222.080, 126.490], ["M9", 222.080, 129.690], ["M9", 222.080, 132.890], ["M9", 222.080, 136.090], ["M9", 222.080, 139.290], ["M9", 214.080, 126.490], ["M9", 214.080, 129.690], ["M9", 214.080, 132.890], ["M9", 214.080, 136.090], ["M9", 214.080, 139.290], ["M9", 270.080, 76.490], ["M9", 270.080, 79.690], ["M9", 270.080, 82.890], ["M9", 270.080, 86.090], ["M9", 270.080, 89.290], ["M9", 262.080, 76.490], ["M9", 262.080, 79.690], ["M9", 262.080, 82.890], ["M9", 262.080, 86.090], ["M9", 262.080, 89.290], ["M9", 318.080, 26.490], ["M9", 318.080, 29.690], ["M9", 318.080, 32.890], ["M9", 318.080, 36.090], ["M9", 318.080, 39.290], ["M9", 310.080, 26.490], ["M9", 310.080, 29.690], ["M9", 310.080, 32.890], ["M9", 310.080, 36.090], ["M9", 310.080, 39.290], ["M9", 318.080, 126.490], ["M9", 318.080, 129.690], ["M9", 318.080, 132.890], ["M9", 318.080, 136.090], ["M9", 318.080, 139.290], ["M9", 310.080, 126.490], ["M9", 310.080, 129.690], ["M9", 310.080, 132.890], ["M9", 310.080, 136.090], ["M9", 310.080, 139.290]]
+sources.VSS = [["M9", 18.080, 76.490], ["M9", 18.080, 79.690], ["M9", 18.080, 82.890], ["M9", 18.080, 86.090], ["M9", 18.080, 89.290], ["M9", 10.080, 76.490], ["M9", 10.080, 79.690], ["M9", 10.080, 82.890], ["M9", 10.080, 86.090], ["M9", 10.080, 89.290], ["M9", 66.080, 26.490], ["M9", 66.080, 29.690], ["M9", 66.080, 32.890], ["M9", 66.080, 36.090], ["M9", 66.080, 39.290], ["M9", 58.080, 26.490], ["M9", 58.080, 29.690], ["M9", 58.080, 32.890], ["M9", 58.080, 36.090], ["M9", 58.080, 39.290], ["M9", 66.080, 126.490], ["M9", 66.080, 129.690], ["M9", 66.080, 132.890], ["M9", 66.080, 136.090], ["M9", 66.080, 139.290], ["M9", 58.080, 126.490], ["M9", 58.080, 129.690], ["M9", 58.080, 132.890], ["M9", 58.080, 136.090], ["M9", 58.080, 139.290], ["M9", 122.080, 76.490], ["M9", 122.080, 79.690], ["M9", 122.080, 82.890], ["M9", 122.080, 86.090], ["M9", 122.080, 89.290], ["M9", 114.080, 76.490], ["M9", 114.080, 79.690], ["M9", 114.080, 82.890], ["M9", 114.080, 86.090], ["M9", 114.080, 89.290], ["M9", 170.080, 26.490], ["M9", 170.080, 29.690], ["M9", 170.080, 32.890], ["M9", 170.080, 36.090], ["M9", 170.080, 39.290], ["M9", 162.080, 26.490], ["M9", 162.080, 29.690], ["M9", 162.080, 32.890], ["M9", 162.080, 36.090], ["M9", 162.080, 39.290], ["M9", 170.080, 126.490], ["M9", 170.080, 129.690], ["M9", 170.080, 132.890], ["M9", 170.080, 136.090], ["M9", 170.080, 139.290], ["M9", 162.080, 126.490], ["M9", 162.080, 129.690], ["M9", 162.080, 132.890], ["M9", 162.080, 136.090], ["M9", 162.080, 139.290], ["M9", 218.080, 76.490], ["M9", 218.080, 79.690], ["M9", 218.080, 82.890], ["M9", 218.080, 86.090], ["M9", 218.080, 89.290], ["M9", 210.080, 76.490], ["M9", 210.080, 79.690], ["M9", 210.080, 82.890], ["M9", 210.080, 86.090], ["M9", 210.080, 89.290], ["M9", 266.080, 26.490], ["M9", 266.080, 29.690], ["M9", 266.080, 32.890], ["M9", 266.080, 36.090], ["M9", 266.080, 39.290], ["M9", 258.080, 26.490], ["M9", 258.080, 29.690], ["M9", 258.080, 32.890], ["M9", 258.080, 36.090], ["M9", 258.080, 39.290], ["M9", 266.080, 126.490], ["M9", 266.080, 129.690], ["M9", 266.080, 132.890], ["M9", 266.080, 136.090], ["M9", 266.080, 139.290], ["M9", 258.080, 126.490], ["M9", 258.080, 129.690], ["M9", 258.080, 132.890], ["M9", 258.080, 136.090], ["M9", 258.080, 139.290], ["M9", 322.080, 76.490], ["M9", 322.080, 79.690], ["M9", 322.080, 82.890], ["M9", 322.080, 86.090], ["M9", 322.080, 89.290], ["M9", 314.080, 76.490], ["M9", 314.080, 79.690], ["M9", 314.080, 82.890], ["M9", 314.080, 86.090], ["M9", 314.080, 89.290]]
