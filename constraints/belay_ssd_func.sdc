@@ -37,10 +37,14 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
+# The layout flow takes the inputs' early arrival 15 ps before sign-off's, so that hold at the input registers
+# is repaired with room for the extraction (run signoff_02: -0.5 ps at FF on tone_data[15]).
+set input_min [expr {[info exists ::env(SCAN_EN_FREE)] ? -15 : 0}]
+
 # Tone ingest and symbol bus in
 set ports [get_ports {tone_valid tone_data[*] bus_in_valid bus_in_data[*]}]
 set_input_delay {*}$core -max 360 $ports
-set_input_delay {*}$core -min 0 $ports
+set_input_delay {*}$core -min $input_min $ports
 set_output_delay {*}$core -max 360 [get_ports tone_ready]
 set_output_delay {*}$core -min 0 [get_ports tone_ready]
 
@@ -52,7 +56,7 @@ set_output_delay {*}$core -min 0 $ports
 # Estimate port
 set ports [get_ports {est_req_valid est_req_addr[*]}]
 set_input_delay {*}$core -max 400 $ports
-set_input_delay {*}$core -min 0 $ports
+set_input_delay {*}$core -min $input_min $ports
 set ports [get_ports {est_req_ready est_rsp_valid est_rsp_data[*]}]
 set_output_delay {*}$core -max 450 $ports
 set_output_delay {*}$core -min 0 $ports
@@ -60,13 +64,13 @@ set_output_delay {*}$core -min 0 $ports
 # Jobs
 set ports [get_ports {job_valid job_data[*]}]
 set_input_delay {*}$core -max 450 $ports
-set_input_delay {*}$core -min 0 $ports
+set_input_delay {*}$core -min $input_min $ports
 set_output_delay {*}$core -max 450 [get_ports job_ready]
 set_output_delay {*}$core -min 0 [get_ports job_ready]
 
 # Results
 set_input_delay {*}$core -max 400 [get_ports result_ready]
-set_input_delay {*}$core -min 0 [get_ports result_ready]
+set_input_delay {*}$core -min $input_min [get_ports result_ready]
 set ports [get_ports {result_valid result_data[*]}]
 set_output_delay {*}$core -max 400 $ports
 set_output_delay {*}$core -min 0 $ports
@@ -74,7 +78,7 @@ set_output_delay {*}$core -min 0 $ports
 # APB
 set ports [get_ports {paddr[*] psel penable pwrite pwdata[*] pstrb[*] pprot[*]}]
 set_input_delay {*}$apb -max 4000 $ports
-set_input_delay {*}$apb -min 0 $ports
+set_input_delay {*}$apb -min $input_min $ports
 set ports [get_ports {prdata[*] pready pslverr}]
 set_output_delay {*}$apb -max 4000 $ports
 set_output_delay {*}$apb -min 0 $ports
