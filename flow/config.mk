@@ -31,7 +31,12 @@ export LAYER_PARASITICS_FILE = $(BELAY_FLOW)/rc.tcl
 # Synthesis
 # No adder map and no generic ABC pass, so that the liberty-aware mapping sets the adders' structure.
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nordff
+# The hook maps register arrays to flip-flops and splits every register into single flip-flops, named and
+# kept, ahead of synthesis, so that the RTL check pairs each RTL register with a flip-flop of its name.
+# -nordff stops the memory pass from moving a register into a read port, as it did with each group's z
+# offset (into the lanes' z table) and with the decision unit's in_mode.
+export SYNTH_CANONICALIZE_TCL = $(BELAY_FLOW)/synth_names.tcl
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 904.2
