@@ -45,8 +45,15 @@ RTL freeze
 The RTL is frozen at commit ``22fe069``, the RTL of run signoff_01. An RTL change after it needs a
 reason from a report, a review or a failing test, which is recorded here with the change.
 
-==========  ==========================================================  ======================
-Commit      Change                                                      Reason
-==========  ==========================================================  ======================
-none        no change since the freeze
-==========  ==========================================================  ======================
+The RTL changed once after the freeze:
+
+- The DMRS estimator's complex MAC (``complex_mac``) no longer registers the bits of its chunk
+  rows that the product adder fixes to constants, the sum rows from bit WIDTH up and the carry
+  rows from bit WIDTH + 1 up. It passes them on without a register and registers only the varying
+  bits (``g_sum`` and ``g_carry``), so the function after the first load is unchanged. The reason
+  is the rtl check of run signoff_02: synthesis replaced these unreset flip-flops with their
+  constants, so the check found no partner for 42 of them and left 28 accumulator bits unproved.
+  With the change the bench passes 12 of 12 runs, mutants and coverage pass, and the rtl check on
+  the floorplan netlist proves 20,010 of 20,010 registers (run closure_01_).
+
+.. _closure_01: closure_01.rst
