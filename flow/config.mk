@@ -71,6 +71,11 @@ export PDN_TCL = $(BELAY_FLOW)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+# repair_design fixes slew and load 20% inside the Liberty limits at placement, after the tree and at global
+# route. Nets repaired to just under the 0.32 ns limit came out above it once extracted in run signoff_02
+# (167 pins at SS, worst 0.437 ns), most of them the long bus_out flop outputs and the scan_en fan-out.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BELAY_FLOW)/scan_stitch.tcl
 
 # Clock tree
