@@ -2,14 +2,18 @@
 Belay-SSD integration notes
 ===============================
 
-Belay-SSD is delivered as one flat hard block, ``belay_ssd``, of 333.72 µm by 167.94 µm in the
-current floorplan (the outline is fixed at RTL freeze), with nine SRAM macros inside. It sits in the slot between the FFT engine to the
-west and the PDSCH estimator to the east, and it carries the FFT engine's symbol bus between
-them. The ports and their behavior are specified in *Belay-SSD interface*.
+Belay-SSD is delivered as one flat hard block, ``belay_ssd``, of 329.40 µm by 165.78 µm with nine
+SRAM macros inside. It sits in the slot between the FFT engine to the west and the PDSCH
+estimator to the east, and it carries the FFT engine's symbol bus between them. The ports and
+their behavior are specified in *Belay-SSD interface*, and this note gives what you must provide
+around the block and what you get with it. Figures come from run signoff_02 unless another run
+is named.
+
+The block is **not signed off**. Section "What is not signed off" lists the open misses.
 
 
-Clocks and resets
-=================
+Clocks
+======
 
 You provide two clocks:
 
@@ -17,25 +21,77 @@ You provide two clocks:
 - ``pclk`` at 100 MHz, asynchronous to ``clk``, for APB4.
 
 In scan shift mode both clocks run at 10 ns with ``scan_en`` at 1. Both clock pins are on the
-south edge. The block's clock insertion delay is given in its Liberty model. Port budgets are
-referred to the mean clock arrival inside the block, and your tree must balance the block's
-insertion delay against the registers that launch and capture its ports.
+south edge.
+
+Insertion delay
+---------------
+
+The block has its own clock trees. The insertion delay below is the mean arrival of the clock
+at the block's registers, measured from the clock pin as the midpoint of the early and late
+arrival with 5% OCV. Your tree must balance to it, so that the registers that launch and capture
+the block's ports see the same edge as the block's registers. Give it to your tree builder as
+the insertion delay of each clock pin of the block.
+
+=====  ============  ============  ============
+Clock  SS (ps)       TT (ps)       FF (ps)
+=====  ============  ============  ============
+clk    403.3         298.0         237.8
+pclk   149.4         110.9         89.1
+=====  ============  ============  ============
+
+The figures are the same in ``func`` and ``shift``. The clock tree of ``clk`` has a skew of
+81.9 ps over all its registers at SS. The registers on port paths lie closer to the mean, and
+the largest offset of a port register from it is:
+
+=====  ==============  ============  ============  ============  ===============
+Clock  Port registers  SS (ps)       TT (ps)       FF (ps)       Limit (ps)
+=====  ==============  ============  ============  ============  ===============
+clk    887             26.2          23.6          26.5          45.2
+pclk   46              68.1          49.9          39.7          500
+=====  ==============  ============  ============  ============  ===============
+
+The limit is 5% of the clock period. The Liberty models carry the clock network inside their
+arcs and take no source latency, so your tree adds its own.
+
+
+Resets
+======
 
 The resets ``rst_n`` and ``presetn`` are active low and may be asserted asynchronously. Each is
-synchronized inside the block in its domain and then used synchronously. Its clock must
-therefore run while it is low. Hold each one low for at least four cycles of its own clock.
-Either reset may be asserted alone, and the interface specification states what each does to the
-ports.
+synchronized inside the block in its domain and then used synchronously, so its clock must run
+while it is low. Hold each one low for at least four cycles of its own clock. The reset is in
+force from the second rising edge of the domain's clock after the pin falls until the second
+rising edge after the pin rises.
+
+Either reset can be asserted alone:
+
+- A core reset alone (``rst_n``) stops tone ingest and all jobs, and restarts ingest at RE 0 of
+  slot 0 with both slots free. The job queue, the jobs in flight, the result words not yet taken
+  and the pending estimate reads are lost. The estimate bank keeps its words, apart from those
+  that a cut DMRS estimate pass had rewritten. The symbol bus, the APB registers and ``pready``
+  are not affected. After the reset the core takes a copy of the configuration by
+  itself and keeps ``job_ready`` low until the copy arrives.
+- An APB reset alone (``presetn``) returns THRESHOLD and SEGMENT to their reset values and holds
+  ``pready``, ``prdata`` and ``pslverr`` at 0. The core keeps its configuration copy until the
+  next apply job, and the core ports are not affected.
+
+*Belay-SSD interface*, section "Resets", gives each port and state in both cases.
+
+The tone port carries no occasion marker, and a core reset restarts ingest at RE 0 of slot 0.
+Whenever you assert ``rst_n``, the tone source must also restart at an occasion boundary, so
+that the first beat accepted after the reset is RE 0 of an occasion. The jobs and results lost
+by the reset must be sent again.
 
 
 Port timing
 ===========
 
-The budgets below are the delays outside the block, against the mean clock arrival in ``func``
-mode. An input budget is the latest time after the clock edge at which the signal may arrive at
-the pin, and an output budget is the time that your capturing path needs before the next edge.
-The minimum delay outside the block is taken as 0 for all ports. The block's timing assumes a
-``BUFx4_ASAP7_75t_L`` driving each input and a 5 fF load on each output.
+The budgets below are the delays outside the block. They count from the clock arrival at the
+block's register nearest the mean arrival (section "Insertion delay"), not from the clock pin. An input budget is
+the latest time after that edge at which the signal may arrive at the pin, and an output budget
+is the time that your capturing path needs before the next edge. The minimum delay outside the
+block is taken as 0 for all ports. The block's timing assumes a ``BUFx4_ASAP7_75t_L`` driving
+each input and a 5 fF load on each output.
 
 ==================  =================  ======  ============  =============
 Interface           Ports              Edge    Input         Output
@@ -50,26 +106,23 @@ APB4                ``p*``             south   4 ns          4 ns
 Scan, ``shift``     ``scan_*``         south   4 ns          4 ns
 ==================  =================  ======  ============  =============
 
-APB budgets are against ``pclk``. The symbol bus pins take the lowest 20 µm of the west and
-east edges, on M4 and M6. The job pins lie between x = 125 µm and 175 µm and the result pins
-between 175 µm and 230 µm on the north edge.
+APB budgets are against ``pclk``. In ``shift`` every port has 4 ns against its clock. The symbol
+bus pins take the lowest 20 µm of the west and east edges, on M4 and M6. The job pins lie between
+x = 125 µm and 175 µm and the result pins between 175 µm and 230 µm on the north edge.
 
-
-Tone source after a core reset
-==============================
-
-The tone port carries no occasion marker, and a core reset restarts ingest at RE 0 of slot 0.
-Whenever you assert ``rst_n``, the tone source must also restart at an occasion boundary, so
-that the first beat accepted after the reset is RE 0 of an occasion. The jobs and results lost by
-the reset must be sent again. A reset of ``presetn`` alone does not affect ingest.
+The reset pins and the crossings between ``clk`` and ``pclk`` are bounded to one ``clk`` period
+with ``set_max_delay -ignore_clock_latency`` and carry no hold check. Your paths to ``rst_n`` and
+``presetn`` need no timing relation to either clock.
 
 
 Symbol bus
 ==========
 
-The bus passes through the block with a latency of exactly two ``clk`` cycles, with no
-backpressure and no reset. Both neighbors build on that fixed latency. A core reset does not
-interrupt it.
+The bus passes through the block with a latency of exactly two ``clk`` cycles. A beat sampled on
+``bus_in_valid`` and ``bus_in_data`` at rising edge n is sampled on ``bus_out_valid`` and
+``bus_out_data`` at edge n + 2. The pipe has no backpressure and no reset, and both neighbors
+build on its fixed latency. A core reset does not interrupt it, and beats presented before,
+during and after a reset all appear two cycles later.
 
 At power-up the pipe clears itself. Drive ``bus_in_valid`` to a known value from power-up, and
 ``bus_out_valid`` is known once ``clk`` has run for two cycles. ``bus_out_data`` is meaningful
@@ -79,52 +132,159 @@ only while ``bus_out_valid`` is 1, and it holds its last word otherwise.
 Power and IR drop
 =================
 
-The block's supply pins are on M9, and its mesh uses M8 and M9. Signals inside the block use
-M2 to M7. The block meets a static IR drop of at most 3% per rail, measured from its M9 pins at
-its full-load power with 3 mW for each SRAM. The drop in the chip grid up to those pins comes on
-top of it, because the two drops add. When you share out the chip's IR-drop limit, give the
-block its 3% and keep the chip grid's drop at the block pins within the remainder.
+The block's supply pins are VDD and VSS on M9, and its mesh uses M8 and M9. Signals inside the
+block use M2 to M7, and no signal goes above M7. The block is held to a static IR drop of at
+most 3% per rail, measured from its M9 pins at its full-load power with each SRAM at its Liberty
+power (about 3 mW). The drop in the chip grid up to those pins comes on top of it, because the
+two drops add. When you share out the chip's IR-drop limit, give the block its 3% and keep the
+chip grid's drop at the block pins within the remainder.
 
-The block's power targets (idle and one-antenna power against full load, clock gating and
-operand isolation) are measured on its final netlist with the activity of the testbench
-workloads.
+The power of the three testbench workloads, on the final netlist with extracted parasitics at
+the typical corner (TT, 0.70 V, 25 °C), is:
+
+==============  ============  ===============  ============  ====================
+Workload        Total (mW)    Standard cells   SRAMs (mW)    Cells against full
+                              (mW)                           load
+==============  ============  ===============  ============  ====================
+Full load       95.0          67.0             28.0
+One antenna     71.4          43.4             28.0          64.8% (at most 70%)
+Idle            33.7          5.8              27.9          8.7% (at most 15%)
+==============  ============  ===============  ============  ====================
+
+The SRAM clocks run on the free ``clk``, so each SRAM draws about 3.1 mW in every workload,
+idle included. ``make check-power`` writes these figures with the window of each workload.
+
+Supply feed
+-----------
+
+The block is fed from flip-chip bumps above it. Provide bumps on a 50 µm square array centred on
+the die, VDD and VSS on alternate sites in a checkerboard: 7 by 3 sites, 11 VDD and 10 VSS, the
+first (VDD) at (14.70, 32.89) µm from the die's lower-left corner. Each bump needs a 16 µm square
+pad above the block, connected to every M9 strap of its net under it. The M9 straps are 3.0 µm
+wide with one VDD and one VSS strap in each 8.0 µm, so each pad lands on two straps of its own
+net. The IR drop figure holds for this feed only, and a pad that misses its straps, a sparser
+array or a smaller pad raises the drop.
+
+At the full-load workload the block drew 120.6 mW in run signoff_02's sign-off figure, with 3 mW
+added to each SRAM as the limits then took, or 172 mA on each rail at 0.7 V. With the SRAMs at
+their Liberty power alone it draws 93.6 mW (134 mA). Most of the current enters near the tone
+banks in the north-west. On the new grid the busiest bumps carry about 33 mA (VDD at
+(64.70, 82.89) µm) and 38 mA (VSS at (64.70, 132.89) µm) at the higher figure, and the quietest
+3 to 5 mA. These currents are estimates on signoff_02's placement (``scripts/estimate_ir.tcl``),
+not sign-off figures.
 
 
 Scan
 ====
 
-The scan ports are on the south edge: ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``,
-one input and one output per chain. The block has full scan with synchronous resets, in 16
-chains stitched by location. A chain does not mix ``clk`` and ``pclk`` flops and needs no
-lockup latch. Hold ``scan_en`` at 0 in functional mode. In shift it also opens all clock gates.
+The block has full scan with synchronous resets, in 16 chains stitched by location. Chain n runs
+from ``scan_in[n]`` to ``scan_out[n]``. A chain does not mix ``clk`` and ``pclk`` flops and needs
+no lockup latch, and no chain ends on the first stage of a synchronizer.
+
+==================  ========  ==============  ===================================
+Chains              Clock     Length (flops)  Ports
+==================  ========  ==============  ===================================
+0 to 12, even       ``clk``   1,248           ``scan_in[n]``, ``scan_out[n]``
+1 to 13, odd        ``clk``   1,249           ``scan_in[n]``, ``scan_out[n]``
+14                  ``clk``   1,249           ``scan_in[14]``, ``scan_out[14]``
+15                  ``pclk``  71              ``scan_in[15]``, ``scan_out[15]``
+==================  ========  ==============  ===================================
+
+The 18,799 scan flops have an inverted output only, and each flop's QN feeds the next one's SI,
+so the data invert at every flop. A chain of odd length returns its input inverted at
+``scan_out``. The flow writes the order of each chain to ``scan_chains.txt`` beside the final
+database.
+
+Hold ``scan_en`` at 0 in functional mode, where the scan inputs are blocked and ``scan_out``
+shows the state of a functional register. In ``shift`` ``scan_en`` is 1, which also opens every
+clock gate. The shift constraints run both clocks at 10 ns and give every port, scan ports
+included, 4 ns outside the block against its clock's mean arrival. ``scan_out`` carries no setup
+check in ``func``, because it is read only in shift.
+
+
+Constant and unread ports
+=========================
+
+These ports have no function in the netlist. Sign-off lists them as allowed:
+
+=======================  ==========  ====================================================
+Port                     Kind        Reason
+=======================  ==========  ====================================================
+``prdata[25]``,          constant 0  no register sets these bits (ID is 0x55D0_0100, and
+``prdata[27]``,                      unused bits of the other registers read as 0)
+``prdata[29]``,
+``prdata[31]``
+``result_data[40]``      constant 0  no result word type has a field in bit 40
+``pprot[2:0]``           unread      APB protection is ignored
+``pstrb[3:2]``,          unread      the read-write registers hold bits 15:0 at most
+``pwdata[31:16]``
+=======================  ==========  ====================================================
+
+Tie the unread inputs to any level and leave the constant outputs open or unused.
 
 
 Delivered views
 ===============
 
 ``make handoff`` writes the hand-off views of the routed block to ``build/handoff/``, with a
-SHA256SUMS file:
+SHA256SUMS file. The text views are also kept in the repository under ``views/``.
 
-- GDS of the routed block (``belay_ssd.gds``),
-- LEF abstract with pins and obstructions (``belay_ssd.lef``),
-- Liberty timing models for the slow and the fast corner (``belay_ssd_slow.lib``,
-  ``belay_ssd_fast.lib``), each written in a session with that corner alone, from the
-  functional constraints without the input driving cells, and with the clock source latency set
-  to zero, so that your top adds its own,
-- the final netlist (``belay_ssd.v``),
-- SPEF of the extracted parasitics (``belay_ssd.spef``),
-- SDC constraints for the ``func`` and ``shift`` modes.
+====================================  ============================================  ===========
+File                                  View                                          In views/
+====================================  ============================================  ===========
+``belay_ssd.gds``                     GDS of the routed block                       no
+``belay_ssd.lef``                     LEF abstract with pins and obstructions       yes
+``belay_ssd_slow.lib``,               Liberty timing models at SS and FF            yes
+``belay_ssd_fast.lib``
+``belay_ssd.v``                       final netlist                                 no
+``belay_ssd.spef``                    extracted parasitics                          no
+``belay_ssd_func_slow.sdc``,          stand-alone constraints of ``func``, one      yes
+``belay_ssd_func_fast.sdc``           file for each corner
+``belay_ssd_shift_slow.sdc``,         stand-alone constraints of ``shift``, one     yes
+``belay_ssd_shift_fast.sdc``          file for each corner
+====================================  ============================================  ===========
 
-The SDC files take their port budgets from the mean clock arrival at the block's registers with
-a procedure that the sign-off tool provides. Give your own equivalent, or the arrival figures of
-the run, where that tool is not installed. Run signoff_02 measured these mean arrivals:
+Each Liberty model is written in a session with its corner alone, from the stand-alone
+functional constraints without the input driving cells, and with the clock source latency set
+to zero.
 
-=====  ========  ========  ========
-Clock  SS (ps)   TT (ps)   FF (ps)
-=====  ========  ========  ========
-clk    403.3     298.0     237.8
-pclk   149.4     110.9     89.1
-=====  ========  ========  ========
+The committed constraints count the port budgets from the register nearest the mean clock
+arrival, which a procedure of the sign-off tool finds and names as the reference pin of each
+delay. The stand-alone constraints are written by ``flow/handoff_sdc.tcl``, which runs that
+procedure on the final database at the file's corner and writes the early and late clock arrival
+at that register into the file as numbers (``early(clk)``, ``late(clk)``, ``early(pclk)`` and
+``late(pclk)``, in ps). Every ``-max`` delay counts from the late arrival and every ``-min``
+delay from the early one, as the reference pin does. Each file needs no other, so read the one of
+the corner that you time. Both modes take the arrivals measured with the functional
+constraints, because the tree is the same and every clock gate is open in shift.
+
+Read on the final database at SS, the stand-alone ``func`` constraints give the worst setup and
+hold slack of every port group within 0.1 ps of the committed ones, the path from ``paddr`` to
+``prdata`` included. The files keep the flow's ``SCAN_EN_FREE`` branches, which are inactive
+unless that variable is set.
+
+The views in ``views/`` were built from the final database of run signoff_02 and equal a fresh
+``make handoff`` on that database. They come from a layout that is not signed off.
 
 The SRAMs have a typical view only, with a 10% derate applied. Timing figures on paths through
-them, in the Liberty model and in the sign-off reports alike, are therefore estimates.
+them, in the Liberty models and in the sign-off reports alike, are therefore estimates.
+
+
+What is not signed off
+======================
+
+Run signoff_02's verdict is SIGNOFF FAIL. These misses are open and stand in the pending list of
+the sign-off configuration:
+
+=================================  ==========================================================
+Check                              Miss in run signoff_02
+=================================  ==========================================================
+Setup, ``func``, SS                -27.2 ps on 28 of 38,749 endpoints
+Hold, FF, both modes               -0.5 ps on ``tone_data[15]``
+Slew at most 0.32 ns               167 pins over at SS (worst 0.437 ns), 10 at TT, 15 at FF
+Static IR drop at most 3%          7.58% on VDD and 7.66% on VSS
+Netlist against RTL                3,499 of 19,857 registers not matched, not analysed yet
+=================================  ==========================================================
+
+The ECO stage that repairs the timing and slew misses on the routed database has not run to its
+end. The views come from the database with these misses.

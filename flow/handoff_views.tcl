@@ -10,12 +10,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 
-# Read the functional constraints without the input driving cells, which the model would count into every arc.
-# The flow's setting that frees scan_en is dropped, so that the views hold the scan ports as sign-off does.
-set ::clock_tree_built 1
+# Read the stand-alone functional constraints of this corner without the input driving cells, which the model
+# would count into every arc. The flow's setting that frees scan_en is dropped, so that the views hold the scan
+# ports as sign-off does.
 unset -nocomplain ::env(SCAN_EN_FREE)
 set sdc [open $out/views.sdc w]
-foreach line [split [read [open $::env(BELAY_SDC)]] \n] {
+foreach line [split [read [open $out/belay_ssd_func_$view_corner.sdc]] \n] {
   if {![string match "set_driving_cell*" [string trim $line]]} {
     puts $sdc $line
   }

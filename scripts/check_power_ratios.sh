@@ -15,6 +15,7 @@ min_annotated_pct=95
 
 fail() {
   echo "check_power: $*" >&2
+  [ ! -f "$out/summary.rpt" ] || echo "Result: FAIL, $*" >> "$out/summary.rpt"
   echo "check_power: FAIL"
   exit 1
 }
@@ -41,6 +42,7 @@ update() {
 [ -z "$spef" ] || [ -f "$spef" ] || fail "missing $spef"
 [ -f design.json ] || fail "design.json not found"
 mkdir -p "$out"
+rm -f "$out/summary.rpt"
 echo "check_power: design $design${spef:+, parasitics $spef}"
 start_all=$(date +%s)
 
@@ -190,7 +192,7 @@ done
 # Replay the three workloads at once, one thread each
 declare -A measure_pid
 for test in workload one_antenna idle; do
-  rm -f "$out/$test.saif" "$out/$test.power.json" "$out/$test.power.rpt"
+  rm -f "$out/$test.saif" "$out/$test.power.json" "$out/$test.power.rpt" "$out/$test.rpt"
   echo "check_power: replaying test=$test into the netlist"
   measure "$test" "${window_start[$test]}" "${window_end[$test]}" &
   measure_pid[$test]=$!
@@ -201,36 +203,103 @@ for test in workload one_antenna idle; do
 done
 [ -z "$failed" ] || fail "could not measure${failed}, see the logs in $out"
 
-# Take the standard cells' share and the annotation
-declare -A power
+# Take the power groups, the annotation and the report's settings
+declare -A power total macro macros annotated pins corner parasitics
 for test in workload one_antenna idle; do
   [ -s "$out/$test.power.json" ] || fail "no power report in $out/$test.power.json"
-  read -r total macro annotated < <(python3 - "$out/$test.power.json" "$out/$test.power.log" <<'PYTHON'
+  IFS=$'\t' read -r total[$test] macro[$test] power[$test] macros[$test] annotated[$test] pins[$test] corner[$test] \
+    parasitics[$test] < <(python3 - "$out/$test.power.json" "$out/$test.power.log" <<'PYTHON'
 import json, re, sys
 report = json.load(open(sys.argv[1]))
 log = open(sys.argv[2]).read()
 counts = dict(re.findall(r"^(\w+)\s+(\d+)$", log.split("pin activities.", 1)[-1].split("Group", 1)[0], re.M))
 pins = sum(int(count) for count in counts.values())
 annotated = f"{100.0 * (pins - int(counts.get('unannotated', 0))) / pins:.2f}" if pins else "none"
-print(f"{report['Total']['total'] * 1e3:.4f} {report['Macro']['total'] * 1e3:.4f} {annotated}")
+setting = lambda name: (re.findall(rf"^{name}: (.*)$", log, re.M) or ["unknown"])[0]
+total, macro = report["Total"]["total"] * 1e3, report["Macro"]["total"] * 1e3
+print("\t".join([f"{total:.4f}", f"{macro:.4f}", f"{total - macro:.4f}", setting("Macros"), annotated, str(pins),
+                 setting("Corner"), setting("Parasitics")]))
 PYTHON
   ) || fail "could not read $out/$test.power.json"
-  power[$test]=$(python3 -c "print(f'{$total - $macro:.4f}')")
-  echo "check_power: test=$test total $total mW, SRAM macros $macro mW, standard cells ${power[$test]} mW, activity on $annotated% of pins"
-  [ "$annotated" != none ] || fail "no annotation figure in $out/$test.power.log"
-  python3 -c "import sys; sys.exit(0 if $annotated >= $min_annotated_pct else 1)" \
-    || fail "activity annotated on only $annotated% of pins in test=$test, at least $min_annotated_pct% needed"
+  [ -n "${power[$test]}" ] || fail "could not read $out/$test.power.json"
+  echo "check_power: test=$test total ${total[$test]} mW, SRAM macros ${macro[$test]} mW, standard cells ${power[$test]} mW, activity on ${annotated[$test]}% of pins"
 done
+
+# Take the SRAM's clock energy and leakage from its Liberty
+# Every SRAM clock runs free in every workload, so each draws a rise and a fall energy per cycle.
+sram_lib=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+read -r sram_energy sram_leakage sram_expected < <(python3 - "$sram_lib" "$period" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+clock = text[text.index("pin(clk)"):text.index("bus(rd_out)")]
+energies = [float(re.search(rf"{edge}_power\(\w+\) \{{[^}}]*values \(\"([\d.]+)", clock).group(1)) for edge in ("rise", "fall")]
+leakage_uw = float(re.search(r"^\s*cell_leakage_power : ([\d.]+);", text, re.M).group(1))
+assert re.search(r'leakage_power_unit : "1uW"', text) and "capacitive_load_unit (1,pf)" in text
+clock_mw = sum(energies) / float(sys.argv[2])
+print(f"{energies[0]:.3f} {leakage_uw / 1e3:.4f} {clock_mw + leakage_uw / 1e3:.4f}")
+PYTHON
+) || fail "could not read the clock energy of $sram_lib"
+echo "check_power: SRAM Liberty: $sram_energy pJ a clock edge, $sram_leakage mW leakage, $sram_expected mW for each SRAM"
 
 # Judge the ratios
 read -r idle_pct one_antenna_pct < <(python3 -c \
   "print(f'{100 * ${power[idle]} / ${power[workload]}:.2f} {100 * ${power[one_antenna]} / ${power[workload]}:.2f}')")
+declare -A ratio limit
+ratio=([workload]=100.00 [one_antenna]=$one_antenna_pct [idle]=$idle_pct)
+limit=([workload]="" [one_antenna]=$one_antenna_limit [idle]=$idle_limit)
+
+# Write a short report of each workload
+name=${design#"$root"/}
+for test in workload one_antenna idle; do
+  read -r cycles duration < <(python3 -c \
+    "print(f'{(${window_end[$test]} - ${window_start[$test]}) / $period:.0f} {${window_end[$test]} - ${window_start[$test]}}')")
+  read -r each < <(python3 -c "print(f'{${macro[$test]} / max(${macros[$test]:-0}, 1):.3f}')")
+  {
+    echo "Power of test=$test"
+    printf '%-18s %s\n' "Design" "$name"
+    printf '%-18s %s\n' "Corner" "${corner[$test]}"
+    printf '%-18s %s\n' "Parasitics" "${parasitics[$test]}"
+    printf '%-18s %s\n' "Window" "${window_start[$test]} to ${window_end[$test]} ns ($duration ns, $cycles clk cycles)"
+    printf '%-18s %s\n' "Annotated pins" "${annotated[$test]}% of ${pins[$test]}"
+    printf '%-18s %s\n' "Total" "${total[$test]} mW"
+    printf '%-18s %s\n' "Standard cells" "${power[$test]} mW"
+    printf '%-18s %s\n' "SRAMs" "${macro[$test]} mW, ${macros[$test]} macros, $each mW each"
+    if [ -n "${limit[$test]}" ]; then
+      printf '%-18s %s\n' "Against full load" "${ratio[$test]}% of standard-cell power, at most ${limit[$test]}%"
+    fi
+  } > "$out/$test.rpt"
+done
+
+# Write the summary
+read -r sram_each sram_rest < <(python3 -c \
+  "each = ${macro[workload]} / max(${macros[workload]:-0}, 1); print(f'{each:.4f} {each - $sram_expected:.4f}')")
+{
+  echo "Power ratios on $name"
+  echo "Corner ${corner[workload]}, parasitics ${parasitics[workload]}"
+  printf '%-12s %-16s %9s %11s %11s %11s %9s %6s\n' Workload "Window (ns)" Annotated "Total (mW)" "Cells (mW)" \
+    "SRAMs (mW)" Ratio Limit
+  for test in workload one_antenna idle; do
+    printf '%-12s %-16s %8s%% %11s %11s %11s %8s%% %6s\n' "$test" "${window_start[$test]} to ${window_end[$test]}" \
+      "${annotated[$test]}" "${total[$test]}" "${power[$test]}" "${macro[$test]}" "${ratio[$test]}" \
+      "${limit[$test]:+${limit[$test]}%}"
+  done
+  echo "SRAM Liberty: $sram_energy pJ a clock edge and $sram_leakage mW leakage give $sram_expected mW for each SRAM"
+  echo "SRAMs at full load: $sram_each mW each, $sram_rest mW more than the clock and leakage, from the input pins"
+} > "$out/summary.rpt"
+cat "$out/summary.rpt"
+
+# Judge the annotation and the ratios
+for test in workload one_antenna idle; do
+  [ "${annotated[$test]}" != none ] || fail "no annotation figure in $out/$test.power.log"
+  python3 -c "import sys; sys.exit(0 if ${annotated[$test]} >= $min_annotated_pct else 1)" \
+    || fail "activity annotated on only ${annotated[$test]}% of pins in test=$test, at least $min_annotated_pct% needed"
+done
 echo "FIGURE power_workload_mw ${power[workload]}"
 echo "FIGURE power_one_antenna_mw ${power[one_antenna]}"
 echo "FIGURE power_idle_mw ${power[idle]}"
 echo "FIGURE idle_power_pct $idle_pct"
 echo "FIGURE one_antenna_power_pct $one_antenna_pct"
-echo "check_power: on $design, in $(( $(date +%s) - start_all )) s, reports in $out/*.power.rpt"
+echo "check_power: on $design, in $(( $(date +%s) - start_all )) s, reports in $out/*.rpt"
 passed=1
 if python3 -c "import sys; sys.exit(0 if $idle_pct <= $idle_limit else 1)"; then
   echo "check_power: idle is $idle_pct% of full load, at most $idle_limit%"
@@ -245,4 +314,5 @@ else
   passed=0
 fi
 [ $passed = 1 ] || fail "power ratios missed"
+echo "Result: PASS" >> "$out/summary.rpt"
 echo "check_power: PASS"

@@ -16,6 +16,7 @@ foreach name {POWER_ACTIVITY POWER_SDC} {
 
 # Read the typical corner, which is the one power is judged at
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+puts "Corner: typical, TT 0.70 V 25 C, cells and SRAM"
 suppress_message STA 1212
 foreach flavour {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -29,6 +30,15 @@ foreach flavour {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 set block [read_design [design_path]]
+
+# Count the SRAMs
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+  }
+}
+puts "Macros: $macros"
 
 # Read the functional constraints
 read_sdc $::env(POWER_SDC)

@@ -88,3 +88,63 @@ workload = "test=workload"
 # under it. Written by flow/bump_sources.tcl from the floorplan database of the adopted outline.
 sources.VDD = [["M9", 22.080, 26.490], ["M9", 22.080, 29.690], ["M9", 22.080, 32.890], ["M9", 22.080, 36.090], ["M9", 22.080, 39.290], ["M9", 14.080, 26.490], ["M9", 14.080, 29.690], ["M9", 14.080, 32.890], ["M9", 14.080, 36.090], ["M9", 14.080, 39.290], ["M9", 22.080, 126.490], ["M9", 22.080, 129.690], ["M9", 22.080, 132.890], ["M9", 22.080, 136.090], ["M9", 22.080, 139.290], ["M9", 14.080, 126.490], ["M9", 14.080, 129.690], ["M9", 14.080, 132.890], ["M9", 14.080, 136.090], ["M9", 14.080, 139.290], ["M9", 70.080, 76.490], ["M9", 70.080, 79.690], ["M9", 70.080, 82.890], ["M9", 70.080, 86.090], ["M9", 70.080, 89.290], ["M9", 62.080, 76.490], ["M9", 62.080, 79.690], ["M9", 62.080, 82.890], ["M9", 62.080, 86.090], ["M9", 62.080, 89.290], ["M9", 118.080, 26.490], ["M9", 118.080, 29.690], ["M9", 118.080, 32.890], ["M9", 118.080, 36.090], ["M9", 118.080, 39.290], ["M9", 110.080, 26.490], ["M9", 110.080, 29.690], ["M9", 110.080, 32.890], ["M9", 110.080, 36.090], ["M9", 110.080, 39.290], ["M9", 118.080, 126.490], ["M9", 118.080, 129.690], ["M9", 118.080, 132.890], ["M9", 118.080, 136.090], ["M9", 118.080, 139.290], ["M9", 110.080, 126.490], ["M9", 110.080, 129.690], ["M9", 110.080, 132.890], ["M9", 110.080, 136.090], ["M9", 110.080, 139.290], ["M9", 166.080, 76.490], ["M9", 166.080, 79.690], ["M9", 166.080, 82.890], ["M9", 166.080, 86.090], ["M9", 166.080, 89.290], ["M9", 158.080, 76.490], ["M9", 158.080, 79.690], ["M9", 158.080, 82.890], ["M9", 158.080, 86.090], ["M9", 158.080, 89.290], ["M9", 222.080, 26.490], ["M9", 222.080, 29.690], ["M9", 222.080, 32.890], ["M9", 222.080, 36.090], ["M9", 222.080, 39.290], ["M9", 214.080, 26.490], ["M9", 214.080, 29.690], ["M9", 214.080, 32.890], ["M9", 214.080, 36.090], ["M9", 214.080, 39.290], ["M9", 222.080, 126.490], ["M9", 222.080, 129.690], ["M9", 222.080, 132.890], ["M9", 222.080, 136.090], ["M9", 222.080, 139.290], ["M9", 214.080, 126.490], ["M9", 214.080, 129.690], ["M9", 214.080, 132.890], ["M9", 214.080, 136.090], ["M9", 214.080, 139.290], ["M9", 270.080, 76.490], ["M9", 270.080, 79.690], ["M9", 270.080, 82.890], ["M9", 270.080, 86.090], ["M9", 270.080, 89.290], ["M9", 262.080, 76.490], ["M9", 262.080, 79.690], ["M9", 262.080, 82.890], ["M9", 262.080, 86.090], ["M9", 262.080, 89.290], ["M9", 318.080, 26.490], ["M9", 318.080, 29.690], ["M9", 318.080, 32.890], ["M9", 318.080, 36.090], ["M9", 318.080, 39.290], ["M9", 310.080, 26.490], ["M9", 310.080, 29.690], ["M9", 310.080, 32.890], ["M9", 310.080, 36.090], ["M9", 310.080, 39.290], ["M9", 318.080, 126.490], ["M9", 318.080, 129.690], ["M9", 318.080, 132.890], ["M9", 318.080, 136.090], ["M9", 318.080, 139.290], ["M9", 310.080, 126.490], ["M9", 310.080, 129.690], ["M9", 310.080, 132.890], ["M9", 310.080, 136.090], ["M9", 310.080, 139.290]]
 sources.VSS = [["M9", 18.080, 76.490], ["M9", 18.080, 79.690], ["M9", 18.080, 82.890], ["M9", 18.080, 86.090], ["M9", 18.080, 89.290], ["M9", 10.080, 76.490], ["M9", 10.080, 79.690], ["M9", 10.080, 82.890], ["M9", 10.080, 86.090], ["M9", 10.080, 89.290], ["M9", 66.080, 26.490], ["M9", 66.080, 29.690], ["M9", 66.080, 32.890], ["M9", 66.080, 36.090], ["M9", 66.080, 39.290], ["M9", 58.080, 26.490], ["M9", 58.080, 29.690], ["M9", 58.080, 32.890], ["M9", 58.080, 36.090], ["M9", 58.080, 39.290], ["M9", 66.080, 126.490], ["M9", 66.080, 129.690], ["M9", 66.080, 132.890], ["M9", 66.080, 136.090], ["M9", 66.080, 139.290], ["M9", 58.080, 126.490], ["M9", 58.080, 129.690], ["M9", 58.080, 132.890], ["M9", 58.080, 136.090], ["M9", 58.080, 139.290], ["M9", 122.080, 76.490], ["M9", 122.080, 79.690], ["M9", 122.080, 82.890], ["M9", 122.080, 86.090], ["M9", 122.080, 89.290], ["M9", 114.080, 76.490], ["M9", 114.080, 79.690], ["M9", 114.080, 82.890], ["M9", 114.080, 86.090], ["M9", 114.080, 89.290], ["M9", 170.080, 26.490], ["M9", 170.080, 29.690], ["M9", 170.080, 32.890], ["M9", 170.080, 36.090], ["M9", 170.080, 39.290], ["M9", 162.080, 26.490], ["M9", 162.080, 29.690], ["M9", 162.080, 32.890], ["M9", 162.080, 36.090], ["M9", 162.080, 39.290], ["M9", 170.080, 126.490], ["M9", 170.080, 129.690], ["M9", 170.080, 132.890], ["M9", 170.080, 136.090], ["M9", 170.080, 139.290], ["M9", 162.080, 126.490], ["M9", 162.080, 129.690], ["M9", 162.080, 132.890], ["M9", 162.080, 136.090], ["M9", 162.080, 139.290], ["M9", 218.080, 76.490], ["M9", 218.080, 79.690], ["M9", 218.080, 82.890], ["M9", 218.080, 86.090], ["M9", 218.080, 89.290], ["M9", 210.080, 76.490], ["M9", 210.080, 79.690], ["M9", 210.080, 82.890], ["M9", 210.080, 86.090], ["M9", 210.080, 89.290], ["M9", 266.080, 26.490], ["M9", 266.080, 29.690], ["M9", 266.080, 32.890], ["M9", 266.080, 36.090], ["M9", 266.080, 39.290], ["M9", 258.080, 26.490], ["M9", 258.080, 29.690], ["M9", 258.080, 32.890], ["M9", 258.080, 36.090], ["M9", 258.080, 39.290], ["M9", 266.080, 126.490], ["M9", 266.080, 129.690], ["M9", 266.080, 132.890], ["M9", 266.080, 136.090], ["M9", 266.080, 139.290], ["M9", 258.080, 126.490], ["M9", 258.080, 129.690], ["M9", 258.080, 132.890], ["M9", 258.080, 136.090], ["M9", 258.080, 139.290], ["M9", 322.080, 76.490], ["M9", 322.080, 79.690], ["M9", 322.080, 82.890], ["M9", 322.080, 86.090], ["M9", 322.080, 89.290], ["M9", 314.080, 76.490], ["M9", 314.080, 79.690], ["M9", 314.080, 82.890], ["M9", 314.080, 86.090], ["M9", 314.080, 89.290]]
+
+# Hand-off views: each committed text view equals the one that make handoff just built
+[[rebuilt]]
+committed = "views/belay_ssd.lef"
+built = "build/handoff/belay_ssd.lef"
+
+[[rebuilt]]
+committed = "views/belay_ssd_*.lib"
+built = "build/handoff/belay_ssd_*.lib"
+
+[[rebuilt]]
+committed = "views/belay_ssd_*.sdc"
+built = "build/handoff/belay_ssd_*.sdc"
+
+# Faults of the own checks that make signoff runs, each planted in a copy of the project and its build
+[[fault]]
+name = "turned_sram"
+build = "openroad -no_init -exit signoff/faults/turned_sram.tcl"
+needs = ["build/flow/results/asap7/belay_ssd/base/6_final.odb"]
+command = "make -f flow/flow.mk floorplan-check FLOW_PLACED=build/flow/results/asap7/belay_ssd/base/6_final.odb"
+says = "not R0 or MY: u_tone_banks.u_bank0.u_macro R180"
+
+[[fault]]
+patch = "signoff/faults/lost_turn_reset.patch"
+command = "make check-xprop"
+says = "XPROP FAIL"
+
+[[fault]]
+name = "bypassed_clock_gates"
+build = "openroad -no_init -exit signoff/faults/bypassed_clock_gates.tcl"
+needs = ["build/flow/results/asap7/belay_ssd/base/6_final.odb"]
+command = "make check-gating GATING_DESIGN=build/flow/results/asap7/belay_ssd/base/6_final.odb"
+says = "FAIL  gating"
+
+[[fault]]
+name = "slvt_swap"
+build = "openroad -no_init -exit signoff/faults/slvt_swap.tcl"
+needs = ["build/flow/results/asap7/belay_ssd/base/6_final.odb"]
+command = "make check-vt VT_DESIGN=build/flow/results/asap7/belay_ssd/base/6_final.odb"
+says = "FAIL  vt"
+
+[[fault]]
+patch = "signoff/faults/isolation_removed.patch"
+command = "make isolation"
+says = "datapath toggles while disabled"
+
+[[fault]]
+name = "cut_scan_chain"
+build = "openroad -no_init -exit signoff/faults/cut_scan_chain.tcl"
+needs = ["build/flow/results/asap7/belay_ssd/base/6_final.odb", "build/flow/results/asap7/belay_ssd/base/scan_chains.txt"]
+command = "make check-scan SCAN_DESIGN=build/flow/results/asap7/belay_ssd/base/6_final.odb CHECK_THREADS=4"
+says = "SCAN FAIL"
+release = true
+
+[[fault]]
+patch = "signoff/faults/busy_idle_run.patch"
+needs = ["build/flow/results/asap7/belay_ssd/base/6_final.odb", "build/flow/results/asap7/belay_ssd/base/6_final.spef"]
+command = "make check-power CHECK_THREADS=4"
+says = "of full load, above 15%"
+release = true
