@@ -85,9 +85,17 @@ source $::env(BELAY_SDC)
 estimate_parasitics -placement
 source $::env(BELAY_FLOW)/clock_balance.tcl
 
+# Order the scan chains along the balanced tree
+source $::env(BELAY_FLOW)/scan_restitch.tcl
+
 # Time against the balanced tree, with port budgets from the mean clock arrival
 source $::env(BELAY_SDC)
 estimate_parasitics -placement
+
+# Repair slew and capacitance with the margins in SLEW_MARGIN and CAP_MARGIN
+# The flow's tree stage has no repair_design of its own, and the re-stitched shift paths give some flop outputs
+# a long branch, so the nets are repaired here ahead of the timing repair.
+repair_design_helper
 
 # Repair setup and hold, then legalize
 repair_timing_helper
