@@ -177,9 +177,13 @@ not sign-off figures.
 Scan
 ====
 
-The block has full scan with synchronous resets, in 16 chains stitched by location. Chain n runs
+The block has full scan with synchronous resets, in 16 chains whose flops are chosen by location
+and ordered along the clock tree. Chain n runs
 from ``scan_in[n]`` to ``scan_out[n]``. A chain does not mix ``clk`` and ``pclk`` flops and needs
 no lockup latch, and no chain ends on the first stage of a synchronizer.
+
+The lengths below are those of run signoff_02. The next run's netlist keeps every RTL register as
+a flop of its own (19,244 flops at the floorplan), so the lengths will change.
 
 ==================  ========  ==============  ===================================
 Chains              Clock     Length (flops)  Ports
@@ -190,7 +194,7 @@ Chains              Clock     Length (flops)  Ports
 15                  ``pclk``  71              ``scan_in[15]``, ``scan_out[15]``
 ==================  ========  ==============  ===================================
 
-The 18,799 scan flops have an inverted output only, and each flop's QN feeds the next one's SI,
+The scan flops (18,799 in run signoff_02) have an inverted output only, and each flop's QN feeds the next one's SI,
 so the data invert at every flop. A chain of odd length returns its input inverted at
 ``scan_out``. The flow writes the order of each chain to ``scan_chains.txt`` beside the final
 database.

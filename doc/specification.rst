@@ -729,7 +729,9 @@ Scan
 ====
 
 The design has full scan with synchronous resets. The scan ports stand in the RTL with
-``scan_out`` tied low, and the flow stitches 16 chains by location. A chain does not mix ``clk``
+``scan_out`` tied low. The flow assigns the flops to 16 chains by location after placement and,
+once the clock tree is built, orders each chain along the tree, so that neighbours share a leaf or
+a close branch and the shift paths need few hold buffers. A chain does not mix ``clk``
 and ``pclk`` flops, and no lockup latch is needed. No chain ends on the first stage of a
 synchronizer, because the route to ``scan_out`` would load that stage's output and take from its
 resolution time. In ``shift`` mode ``scan_en`` is 1 by case analysis. In ``func`` mode

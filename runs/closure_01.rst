@@ -1,0 +1,199 @@
+==========
+closure_01
+==========
+
+Run closure_01 takes each miss of run signoff_02 to its cause and judges the fix on the saved
+database of the stage that it touches: the grid on the routed placement with signoff_02's power,
+the rtl check on a new floorplan netlist, the tree on signoff_02's placement, setup against the
+extraction of its routed database, and the ECO stage on its final database. It is not a full
+run. A full `make signoff` with all of these fixes has not run yet, so no figure below is a
+sign-off figure unless it says so.
+
+The locked limits changed before this run. The IR drop check now takes each SRAM at its own
+Liberty power (about 3 mW at the core clock) with nothing added, and the die area of at most
+54,700 µm² is a locked goal. The core outline is now held at the one adopted at RTL freeze
+(327.24 µm by 163.62 µm), so that the grid and its feed points stay in place.
+
+IR drop
+=======
+
+signoff_02 read 7.58% on VDD and 7.66% on VSS against 3%, with the worst pins at the tone-bank
+SRAMs in the north-west::
+
+   VDD  ir_drop_pct 7.58  ir_drop_mv 53.0
+   VSS  ir_drop_pct 7.66  ir_drop_mv 53.6
+
+``scripts/estimate_ir.tcl`` repeats the static analysis on a database, with each instance's power
+from signoff_02's ``power/instances.tsv`` and sign-off's resistances, and reproduced both figures
+to 0.1 mV. Making layers nearly ideal in turn split the worst VDD pin's 53.0 mV into 48.7 mV in
+the feed, M9, V8 and M8, 3.6 mV from M7 to M5 and 0.8 mV below M5. The cause was the top of the
+grid: 1.6 µm M8 and M9 straps at 19.2 µm (4.8 Ω/sq a rail on a 0.401 Ω/sq layer), each bump
+entering at a single 1.6 µm point.
+
+The fix widens the M8 and M9 meshes to 2.0 µm at 6.0 µm and 3.0 µm at 8.0 µm, which carry no
+signals, and models each bump as the parent provides it: 50 µm checkerboard, 16 µm pad, fed into
+every M9 strap of its net under the pad (``flow/bump_sources.tcl``, the specification's "Power"
+section). M5 to M7 are unchanged, so no signal track is lost.
+
+==========  ==========================  ==================  ==================  ===========
+Grid        Feed                        VDD worst           VSS worst           Median
+==========  ==========================  ==================  ==================  ===========
+old         one point a bump            53.0 mV, 7.58%      53.6 mV, 7.66%      20.2 mV
+old         16 µm pads at 50 µm         49.6 mV, 7.09%      59.6 mV, 8.51%      20.5 mV
+new         16 µm pads at 50 µm         9.2 mV, 1.31%       11.1 mV, 1.59%      2.2 mV
+==========  ==========================  ==================  ==================  ===========
+
+All rows use signoff_02's power with 3 mW added to each SRAM (120.6 mW), as that run's check did.
+At the SRAMs' Liberty power alone (93.6 mW) the new grid reads 5.6 mV (0.80%) on VDD; VSS was
+not estimated at that power. pdngen built the new grid on signoff_02's tapcell database without
+a warning and ``check_power_grid`` passed on both nets. The new V7 and V8 arrays have not been
+through the DRC deck yet, and the new grid has not been routed.
+
+Setup
+=====
+
+signoff_02 read -27.2 ps at SS on 28 endpoints, the worst from ``u_dmrs_estimator.job_offset[0]``
+(75 loads) to ``estimate_rows[42]``, where the flow had read +0.6 ps at global route. On the
+routed database, timing the same endpoints with the flow's placement estimate and then with
+sign-off's SS extraction gives:
+
+=============================================  ==========  ==========  ==================
+Endpoint                                       Estimate    Extracted   Capture clock
+=============================================  ==========  ==========  ==================
+u_dmrs_estimator.smooth_a[60]                  -12.5       +32.3       395.1 to 367.8
+u_dmrs_estimator.estimate_rows[112]            +13.2       -21.2       392.2 to 364.3
+u_array.group[3].lane[0].energy_rows[58]       +5.8        -4.8        401.8 to 371.3
+u_tone_banks...u_address_gate.u_icg/ENA        +10.1       -16.4       347.1 to 322.0
+=============================================  ==========  ==========  ==================
+
+Over the estimate's 43 worst endpoints the extraction is 32 ps better on average, but it ranges
+from 34 ps worse to 78 ps better. Capture clocks arrive about 28 ps earlier when extracted, and
+data paths through long, high-fanout nets (job_offset to the estimate rows) come out slower. The
+clock nets of the routed database lie mostly on M2 to M4 near their pins (13.4, 19.6 and 15.4 mm
+against 7.8 mm on M5), so the flow's single clock wire estimate on M5 does not follow each
+subtree. The gap is per path, not a fixed offset that one resistance setting would remove.
+
+The fix repairs setup at the tree and at global route with a margin of 30 ps
+(``SETUP_SLACK_MARGIN``), more than the 28 ps measured between the flow's last view and the
+extraction, and leaves the remainder to the ECO stage, which repairs on the extraction itself.
+The clock-gate enables that led at global route in signoff_02 read +57.5 ps and better once
+extracted; they get the same margin.
+
+RTL check
+=========
+
+signoff_02's rtl item left 3,499 of 19,857 registers unproved (40 differ, 3,459 without a
+partner, 4 undecided). Reading ``points.txt`` and the netlist showed no functional difference:
+
+- Yosys made ``u_decision.descriptor_base`` a memory, dropped its four constant low bits and
+  renumbered the rest, so the check paired netlist bit 0 (RTL bit 4) with RTL bit 0. That gave the
+  40 that differ.
+- Each group's ``z_offset`` and the decision unit's ``in_mode`` were moved into read ports.
+- State machines were recoded, and equal bits of one register and copies across lanes were merged
+  (the sign bits of ``four_sum_i`` and ``four_sum_q``, ``reference_swap``, ``negate_count_i``).
+- 42 bits of the DMRS MAC's chunk registers hold constants and were removed.
+
+The first three have one cause, since flip-flops did not keep their registers' names. A
+canonicalize hook (``flow/synth_names.tcl``) now maps register arrays to flip-flops, splits every
+register into single flip-flops named after it and keeps them, and ``-nordff`` keeps registers out
+of read ports.
+
+=====================================  ======================  ======================
+rtl item                               signoff_02, final       new, floorplan netlist
+=====================================  ======================  ======================
+Registers not proved                   3,499 of 19,857         28 of 20,082
+Differ, no partner, undecided          40, 3,459, 4            0, 28, 4
+Cells, flip-flops                      135,301, 18,799         135,570, 19,246
+Synthesized cell area                  18,373.6 µm²            18,526.1 µm²
+Floorplan setup slack                  +200.5 ps               +186.7 ps
+Run time                               1,882 s                 438 s
+=====================================  ======================  ======================
+
+The 28 left were the accumulator bits fed by the 42 constant registers. These are the chunk
+registers of the complex MAC (``complex_mac``), which take the sum rows of the product adder from
+bit WIDTH up (bits of the product constant) and the carry rows from bit WIDTH + 1 up (zeros).
+They have no reset, so synthesis replaced them with the constant, and the netlist differs from
+the RTL before their first load. The RTL now passes those bits on without a register (the one RTL
+change since the freeze, in the run index). With it:
+
+=====================================  ==========================================
+Check                                  Result
+=====================================  ==========================================
+Bench, 12 runs                         12 passed
+signoff lock, design, bench            pass
+Mutants                                29 of 30 and 17 of 20 caught, pass
+Coverage                               98.9% of lines, 98.8% of branches, pass
+rtl item, floorplan netlist            20,010 of 20,010 registers proved
+=====================================  ==========================================
+
+The rtl item was judged on the floorplan database's netlist (``files.odb`` pointed at it in a
+scratch copy of the configuration), not on a routed layout, and equiv and gatesim were not run
+on the new netlist.
+
+Hold and the hold buffers
+=========================
+
+signoff_02 missed hold by 0.5 ps at FF on one input (``tone_data[15]`` to
+``u_tone_ingest.wr_data[15]``), but the larger fault was the repair's size: after the tree 8,887
+endpoints failed the flow's hold check and 11,218 hold buffers went in, 488 more at global route.
+Tracing each hold buffer of signoff_02's tree database to its endpoints sorts them as follows:
+
+==============================================  =======  =========  ==========================
+Class                                           Buffers  Endpoints  Capture - launch (median)
+==============================================  =======  =========  ==========================
+Scan shift between chain neighbours (SI)        9,440    7,839      +1.7 ps
+Input ports                                     816      343        +77.9 ps
+Functional, register to register                578      467        +6.7 ps
+SRAM inputs                                     293      225        -27.0 ps
+``scan_in`` to the first flops                  91       16         +94.2 ps
+==============================================  =======  =========  ==========================
+
+The shift paths were the cause. Chains were stitched by location before the tree, so neighbours
+sat on different gated branches: 8,987 of the buffers served flops whose clock paths part three or
+more nets up, and only 45 flops on a shared leaf. The skew on those paths is small (about 2 ps), but
+the 5% derate on the clock path that the two flops do not share, the 8 ps uncertainty and the
+15 ps margin make a short QN-to-SI hop fail.
+
+``flow/scan_restitch.tcl`` now re-stitches each chain after the tree and its balancing: every
+chain keeps its flops, and they are ordered by a depth-first walk of the built tree, nearest
+neighbour within a leaf, so that neighbours share a leaf or a close branch. A synchronizer's
+second stage still follows its first, no chain ends on either, and no chain mixes ``clk`` and
+``pclk``. ``scan_chains.txt`` is written again, and ``scripts/check_scan.sh`` passed on the result.
+Input ports get 15 ps more hold margin in the flow's constraints.
+
+Both tree runs below start from signoff_02's placed database, with the flow's tree stage and
+placement parasitics:
+
+==========================================  ==============  ================  ====================
+Tree stage                                  signoff_02      re-stitch         re-stitch and slew
+==========================================  ==============  ================  ====================
+Failing hold endpoints before repair        8,887           1,493             1,496
+Hold buffers                                11,218          2,397             2,400
+Area of the hold repair                     +3.0%           +0.6%             +0.6%
+Setup at SS, reloaded (ps)                  -65.1           -45.8             -40.7
+Hold at FF, reloaded (ps)                   -7.3            met               met
+Clock skew at SS, max - min (ps)            85.1            85.6              85.6
+Pins over 0.32 ns at SS                     331             398               0
+Run time                                    17 min 50 s     17 min 50 s       21 min 10 s
+==========================================  ==============  ================  ====================
+
+The re-stitch lengthens the shift wiring (QN to SI from 74.8 mm to 82.8 mm, longest hop from
+170 µm to 324 µm), which loads functional flop outputs. The skew and insertion delay did not
+change, since the tree itself is unchanged, and the clock-gate branches were not rebalanced. A
+trial that moved each SRAM's clock pin one level up the tree cut the SRAM input misses from 212
+to 177 but delayed every branch below it, and was dropped. The "reloaded" figures come from
+re-estimating each tree database after its last detailed placement; they are not the flow's own
+last figures (-12.2 ps and -7.55 ps for signoff_02).
+
+Slew
+====
+
+Of signoff_02's 167 pins over 0.32 ns at SS, 68 are clock-gate SE pins on ``scan_en`` fan-out
+nets of 57 to 67 loads, about 54 are on the ``bus_out_data`` flops, whose weak scan flops drive
+about 110 µm of wire to the east edge, and the rest are long nets behind placement buffers. The
+flow repaired each net to the Liberty limit and no further, and only at placement and global
+route: the tree stage ran no ``repair_design``, and global route fixed 55 nets exactly to the limit
+before extraction pushed them over. The flow now repairs slew and load 20% inside the limits
+(``SLEW_MARGIN``, ``CAP_MARGIN``) at placement and global route, and ``flow/cts_post.tcl`` runs the
+same repair after the tree. At the tree stage this left no pin over the limit at SS and 3 over
+80% of it.
