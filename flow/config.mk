@@ -107,6 +107,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 10
 export ECO_SLEW_MARGIN = 20
+# Detailed routing of the ECO stops after this many passes. Its first pass visits the whole die, the later
+# ones only the places with violations.
+export ECO_ROUTE_END_ITERATION = 10
+# The ECO stops before detailed routing unless this much memory is free, in GB. On the database of run
+# signoff_02 the router's first pass passed 29 GB a fifth of the way through the die, and the base run's own
+# detailed route peaked at 48 GB, so the ECO is not started into swap on a machine that lacks the memory.
+export ECO_ROUTE_MEMORY_GB = 48
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -68,11 +68,14 @@ restart-place:
 	$(ORFS) 3_3_place_gp
 
 # Repair the last timing misses on the routed base run, on its extraction, into the eco variant, and give
-# that variant the flow's final report and GDS
+# that variant the flow's final report and GDS. The ECO session is stopped once ECO_TIME_LIMIT has passed,
+# and the results of an earlier round are removed first, so that a failed round leaves no database behind.
 ECO_SOURCE_DIR = $(FLOW_WORK)/results/asap7/belay_ssd/base
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/belay_ssd/eco
+ECO_TIME_LIMIT ?= 40m
 eco:
-	$(MAKE) -f flow/flow.mk FLOW_VARIANT=eco ECO_SOURCE_DIR=$(ECO_SOURCE_DIR) flow-run \
+	rm -rf $(ECO_RESULTS)
+	timeout $(ECO_TIME_LIMIT) $(MAKE) -f flow/flow.mk FLOW_VARIANT=eco ECO_SOURCE_DIR=$(ECO_SOURCE_DIR) flow-run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(MAKE) -f flow/flow.mk FLOW_VARIANT=eco flow-do-6_final.sdc flow-do-6_report flow-do-gds

@@ -1,17 +1,18 @@
 #!/usr/bin/env bash
 # Full sign-off run
 # Rebuilds the layout from the checkout (stages already built from the same inputs are kept by make), runs
-# signoff in full and, beside it, each own check, and writes a summary. Every step runs even when an earlier
-# one failed, so that each reports; the summary lists what failed.
+# the ECO stage on its final database, runs signoff in full on the ECO's result and, beside it, each own
+# check, and writes a summary. Every step runs even when an earlier one failed, so that each reports; the
+# summary lists what failed. Should the ECO stage fail, the base layout is judged instead, and the summary
+# says so.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 threads=${THREADS:-8}
-variant=${FLOW_VARIANT:-base}
 out=build/signoff
 logs=$out/logs
-results=build/flow/results/asap7/belay_ssd/$variant
+base=build/flow/results/asap7/belay_ssd/base
 record=${SIGNOFF_RECORD:-}
 mkdir -p "$logs"
 : > "$logs/steps.txt"
@@ -30,28 +31,52 @@ step() {
   echo "$name $status $rc $minutes" >> "$logs/steps.txt"
   echo "make_signoff: $name: $status (exit $rc, $minutes min), log $logs/$name.log"
   tail -n 3 "$logs/$name.log"
+  return $rc
 }
 
-# Layout from RTL to GDS
-step flow make -f flow/flow.mk flow-finish FLOW_VARIANT="$variant" NUM_CORES="$threads"
+# Layout from RTL to GDS, then the timing ECO on the routed database
+step flow make -f flow/flow.mk flow-finish FLOW_VARIANT=base NUM_CORES="$threads"
+if step eco make -f flow/flow.mk eco NUM_CORES="$threads"; then
+  variant=eco
+  note="the ECO stage's result (variant eco) is judged"
+else
+  variant=base
+  note="the ECO stage failed (log $logs/eco.log), so the base layout is judged in its place"
+fi
+echo "make_signoff: $note"
+results=build/flow/results/asap7/belay_ssd/$variant
 step picture make -f flow/flow.mk flow-picture FLOW_VARIANT="$variant" NUM_CORES="$threads" \
   FLOW_PLACED="$root/$results/6_final.odb" FLOW_PICTURE="$root/build/flow_pictures/final_$variant"
 
+# Hand-off views of the judged layout, which sign-off holds equal to the committed ones
+step handoff env FLOW_VARIANT="$variant" HANDOFF_KEEP_VIEWS=1 THREADS=4 bash scripts/handoff.sh
+
 # Sign-off in full, in both modes, beside the own checks, which read the same results
-step signoff signoff run signoff/belay_ssd.toml -j "$threads" --out "$out/belay_ssd" $record &
+step signoff signoff run signoff/belay_ssd.toml -D variant="$variant" -j "$threads" --out "$out/belay_ssd" \
+  $record &
 signoff_pid=$!
 
-# Own checks of the targets that signoff does not measure
+# Own checks of the targets that signoff does not measure. The ECO keeps the scan chains of the base run.
 step floorplan make -f flow/flow.mk floorplan-check FLOW_VARIANT="$variant" NUM_CORES="$threads" \
   FLOW_PLACED="$root/$results/6_final.odb"
 step xprop make check-xprop
 step gating make check-gating CHECK_RESULTS="$results" GATING_DESIGN="$results/6_final.odb"
 step vt make check-vt CHECK_RESULTS="$results"
 step power make check-power CHECK_RESULTS="$results" CHECK_THREADS=4
-step scan make check-scan CHECK_RESULTS="$results" CHECK_THREADS=4
+step scan make check-scan CHECK_RESULTS="$results" SCAN_CHAINS="$base/scan_chains.txt" CHECK_THREADS=4
 step isolation make isolation
 wait $signoff_pid
 
-# Summarize
-python3 scripts/signoff_summary.py "$logs/steps.txt" "$out/belay_ssd/report.json" "$results" \
-  | tee "$out/summary.txt"
+# Summarize, with the ECO's own route figures, since the flow's route logs describe the base run
+{
+  python3 scripts/signoff_summary.py "$logs/steps.txt" "$out/belay_ssd/report.json" "$results"
+  rc=$?
+  echo
+  echo "make_signoff: $note"
+  eco_log=build/flow/logs/asap7/belay_ssd/eco/5_4_eco.log
+  if [ -f "$eco_log" ]; then
+    grep -E "^eco: " "$eco_log"
+    grep -E "Number of violations = " "$eco_log" | tail -n 1 | sed 's/^.*Number/eco detailed route: number/'
+  fi
+  exit $rc
+} | tee "$out/summary.txt"
