@@ -110,60 +110,14 @@ for {set index 0} {$index < 16} {incr index} {
   lappend chains [list $index $head $flops]
 }
 
-# Follow a net back through buffers, inverters and clock gates to the port that drives it
-proc restitch_source {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst getFirstInput] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
-# Find the register behind a net through buffers and inverters, or the port
-proc restitch_driver {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return "port [[lindex [$net getBTerms] 0] getName]"
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-      return $inst
-    }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
-      return ""
-    }
-    set net [[$inst getFirstInput] getNet]
-  }
-  return ""
-}
+source $::env(BELAY_FLOW)/scan_trace.tcl
 
 # Check that no chain mixes the clocks
 foreach chain $chains {
   lassign $chain index head flops
-  set clock [restitch_source [[[lindex $flops 0] findITerm CLK] getNet]]
+  set clock [scan_source_port [[[lindex $flops 0] findITerm CLK] getNet]]
   foreach inst $flops {
-    set domain($inst) [restitch_source [[$inst findITerm CLK] getNet]]
+    set domain($inst) [scan_source_port [[$inst findITerm CLK] getNet]]
     if {$domain($inst) ne $clock} {
       utl::error FLW 52 "Scan chain $index mixes $clock and $domain($inst) at [$inst getName]"
     }
@@ -178,7 +132,7 @@ set follower [dict create]
 set first_stages [dict create]
 foreach chain $chains {
   foreach inst [lindex $chain 2] {
-    set source [restitch_driver [[$inst findITerm D] getNet]]
+    set source [scan_driving_register [[$inst findITerm D] getNet]]
     if {$source eq ""} {
       continue
     }

@@ -7,54 +7,7 @@ set block [ord::get_db_block]
 global_placement -skip_io -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
-# Follow a net back through buffers, inverters and clock gates to the port that drives it
-proc source_port {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set ports [$net getBTerms]
-    foreach bterm $ports {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst getFirstInput] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
-# Find the register behind a net through buffers and inverters, or the port
-proc driving_register {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return "port [[lindex [$net getBTerms] 0] getName]"
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-      return $inst
-    }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
-      return ""
-    }
-    set net [[$inst getFirstInput] getNet]
-  }
-  return ""
-}
+source $::env(BELAY_FLOW)/scan_trace.tcl
 
 # Sort the scan flops by clock domain
 set domains [dict create]
@@ -62,7 +15,7 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set port [source_port [[$inst findITerm CLK] getNet]]
+  set port [scan_source_port [[$inst findITerm CLK] getNet]]
   if {$port ni {clk pclk}} {
     utl::error FLW 30 "Scan flop [$inst getName] is clocked from '$port', neither clk nor pclk"
   }
@@ -75,7 +28,7 @@ foreach inst [$block getInsts] {
 set follower [dict create]
 set first_stages [dict create]
 foreach inst [concat {*}[dict values $domains]] {
-  set source [driving_register [[$inst findITerm D] getNet]]
+  set source [scan_driving_register [[$inst findITerm D] getNet]]
   if {$source eq ""} {
     continue
   }

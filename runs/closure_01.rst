@@ -197,3 +197,43 @@ before extraction pushed them over. The flow now repairs slew and load 20% insid
 (``SLEW_MARGIN``, ``CAP_MARGIN``) at placement and global route, and ``flow/cts_post.tcl`` runs the
 same repair after the tree. At the tree stage this left no pin over the limit at SS and 3 over
 80% of it.
+
+ECO stage
+=========
+
+The ECO's first trial on signoff_02's database spent 27 minutes in incremental global route on
+one thread and was stopped in the detailed router's first pass. The cause of the global route's
+time: ``detailed_placement`` was free to move every cell (153,177 cells, 1,283 µm in all), which
+changed the pins of 2,988 nets, clock nets with their non-default rules among them, and
+``global_route -end_incremental`` without ``-allow_congestion`` then ripped up and rerouted every
+net through an overflowing gcell, up to 30 rounds::
+
+   eco: 2988 nets to route again
+   [INFO GRT-0009] rerouting 2216 nets.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_tone_banks...
+
+The stage now reads each corner's extraction (``read_spef -corner``), locks the unchanged cells
+around legalization, lets the global router clear the changed nets' wires itself, which frees
+their capacity, and runs ``-end_incremental`` with ``-allow_congestion``:
+
+=====================================  ====================  ====================
+ECO on signoff_02's database           First trial           Now
+=====================================  ====================  ====================
+Setup at SS after repair (ps)          +6.1                  +6.1
+Hold at FF after repair (ps)           +10.1                 +10.0
+Slew misses found (20% margin)         not counted           214, 1 load
+Nets to route again                    2,988                 763
+Incremental global route               27 min, stopped       seconds, 536 nets
+Repair to global route                 about 35 min          6 min 5 s, 7.5 GB
+=====================================  ====================  ====================
+
+These slacks are the ECO session's own, on the extraction with no wire parasitics on new or
+changed nets. The detailed route did not finish in any attempt. Its first pass builds and checks
+every worker of the die even when only 800 nets are open: with the unchanged nets left as routed
+nets, pin access took 12 minutes and the first pass stopped on a pin of an unchanged net without
+an access point (DRT-1231, as in the first trial); with them held as special wiring, pin access
+took 7 minutes and the first pass reached 20% in 2.6 minutes, but the router's memory grew by
+about 1.1 GB for each percent of the die and passed 29 GB. The stage therefore checks the free
+memory before detailed routing (``ECO_ROUTE_MEMORY_GB``, 48 GB, the base route's peak) and fails
+without it, and ``make signoff`` then judges the base layout and says so in its summary. When the
+repair changes no net, the stage keeps the routed wiring and writes its database at once.
