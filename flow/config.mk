@@ -128,4 +128,7 @@ export ABC_AREA = 1
 export SETUP_SLACK_MARGIN = -10000
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
+# Without the timing and routability drive, the placer diverged at the stock step limit of 1.05 with the
+# netlist that keeps every register (GPL-0307), so its steps are held smaller
+export MAX_PLACE_STEP_COEF = 1.02
 endif
