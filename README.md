@@ -16,51 +16,51 @@ registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The block is **not signed off**. Run [signoff_02](runs/signoff_02.rst) rebuilt the design in a
-clean checkout, with an empty build folder, to GDS (the flow's targets up to detailed routing, so
-that the router could run on 12 threads, then `make signoff`), and ran `signoff` in full in both
-modes with every own check beside it. Its verdict is SIGNOFF FAIL. Six checks have real misses, which stand in
-[signoff/pending](signoff/pending) with their figures:
+The block is **not signed off**. The last full sign-off is run [signoff_02](runs/signoff_02.rst)
+(RTL of `22fe069`): SIGNOFF FAIL with real misses in setup (-27.2 ps at SS), hold (-0.5 ps at FF
+on one input), slew (167 pins at SS), IR drop (7.58% and 7.66%) and the RTL check (3,499 of 19,857
+registers). Run [closure_01](runs/closure_01.rst) then took each miss to its cause and judged the
+fix on the saved database of the stage it touches. No full `make signoff` has run with these
+fixes yet, so none of them is a sign-off figure:
 
-- setup at the slow corner misses by 27.2 ps on 28 endpoints, and hold at the fast corner by
-  0.5 ps on one input;
-- 167 pins exceed the 0.32 ns slew limit at the slow corner;
-- static IR drop is 7.58% on VDD and 7.66% on VSS, against 3%;
-- the RTL check finds 3,499 of 19,857 registers whose next states differ from the RTL or have no
-  partner, which has not been analysed yet;
-- two checks, structure and crossings, missed only for want of entries in the configuration, which
-  now lists the ports and crossings (a rerun of those checks passes).
+- IR drop: the M8 and M9 meshes are now 2.0 µm at 6.0 µm and 3.0 µm at 8.0 µm, fed by the
+  parent's bumps as 50 µm checkerboard with 16 µm pads. The project's own estimate
+  (`scripts/estimate_ir.tcl`, which reproduced signoff_02's figures to 0.1 mV) reads 1.31% and
+  1.59% on signoff_02's placement and power. Global route lost no signal capacity on M5 to M7.
+- RTL check: synthesis keeps every register's name and flip-flop (`flow/synth_names.tcl`), and one
+  RTL change removes the complex MAC's constant chunk registers (run index, "RTL freeze"). The
+  check then proved 20,010 of 20,010 registers on the floorplan netlist, so its pending row was
+  removed.
+- Hold buffers: scan chains are now ordered along the built clock tree. On signoff_02's placement
+  the tree stage's hold buffers fell from 11,218 to 2,400. Input ports get 15 ps more hold margin
+  in the flow.
+- Slew: repair runs 20% inside the limits at placement, after the tree and at global route, which
+  left no pin over 0.32 ns at SS at the tree stage.
+- Setup: the flow's estimate and the extraction differed by up to 35 ps per path on signoff_02's
+  routed database; setup is repaired with a 30 ps margin at the tree and at global route.
+- ECO stage: its repair and incremental global route now take 6 minutes on signoff_02's database
+  (763 nets, +6.1 ps setup, +10.0 ps hold in its own view), but its detailed route needs more memory
+  than this 48 GB machine has, so the stage stops before routing and `make signoff` then judges
+  the base layout.
 
-The other failures of that run are pending rows of signoff_01 that nothing failed under any more,
-and which are now removed. Detailed routing converged with no violation and `routing`, `drc`,
-`lvs`, `antenna`, `grid`, `placement`, `macros`, `equiv`, `gatesim`, `power`, `corners` and
-`goals` pass. The own floorplan check failed in that run on a script fault, since mended; it
-passes on the run's final database.
+The locked limits changed in this round: the IR drop check takes each SRAM at its own Liberty power
+with nothing added, and the die area of at most 54,700 µm² is locked. The core outline is now
+held at the one adopted at RTL freeze.
 
-The ECO stage (`make -f flow/flow.mk eco`) repairs slew, setup and hold on the routed database's
-extraction and routes the changed nets again. On the run's database its repair reached +6.1 ps
-setup and +10.1 ps hold before routing, with 2,988 nets to route again. It was stopped in its
-detailed route for lack of time, so it has no result yet, and `make signoff` does not call it yet.
-`signoff run signoff/belay_ssd.toml -D variant=eco` judges its result.
+Closed: specification, interface and review documents; bit-exact model and cases; full RTL at 16
+lanes, frozen at `22fe069` with the one recorded change since; the self-checking bench with mutants
+and coverage in CI; constraints for both modes; floorplan, power grid, scan, clock tree, routing on
+M2 to M7 and GDS (run signoff_02); `make signoff` from a clean checkout to its end; the own checks,
+each with a `[[fault]]` entry that turns it from pass to fail; `make handoff` with stand-alone
+constraints; power reports of the three workloads.
 
-The RTL is frozen at commit `22fe069` (the files under `rtl/` have not changed since). From here
-an RTL change needs a reason from a report, a review or a failing test, recorded with the change
-in [runs/index.rst](runs/index.rst).
+Open: a full `make signoff` from a clean checkout with these fixes, and each item in
+[signoff/pending](signoff/pending) until that run shows it passing.
 
-Closed: specification, interface and review documents (review items R1 to R18, the last five with
-directed tests); bit-exact model and cases; full RTL at 16 lanes; the self-checking bench with
-mutants and coverage in CI; constraints for both modes; floorplan at the 53% outline, power grid,
-scan stitching, a clock tree balanced below the clock gates, routing on M2 to M7 without
-violations, GDS; `make signoff` from a clean checkout to its end; the project's own checks on the
-final netlist (power ratios, gating, SLVT share, scan shift, four-state run, isolation,
-floorplan).
-
-`make handoff` ran on the final database of signoff_02 and wrote the LEF, the slow and fast
-Liberty views, GDS, netlist, SPEF and constraints (runs/signoff_02.rst, "Hand-off views"). They
-come from a layout that is not signed off.
-
-Open: the timing, slew and IR drop misses above, the RTL check, and the ECO stage's first full
-run.
+`make handoff` writes the hand-off views; the text views (LEF, Liberty at SS and FF, stand-alone
+constraints of both modes) are committed in [views/](views/README.md) from signoff_02's final
+database, and sign-off's `rebuilt` check holds them equal to a fresh build. They come from a
+layout that is not signed off.
 
 ## Targets and measured results
 
@@ -114,9 +114,11 @@ comes from the full flow (`make place`, `make place-report`).
 
 `make signoff` rebuilds the layout from the checkout to GDS, runs `signoff` in full in both modes
 and, beside it, every own check, and writes `build/signoff/summary.txt`; `make signoff
-SIGNOFF_RECORD=--record` also renews `runs/signoff.csv`. It runs outside CI and takes about five
-hours. Detailed routing alone took 2 hours 10 minutes on 12 threads in run signoff_02 and peaked
-at 47.8 GB, so give a 48 GB machine some swap. `make handoff` writes the hand-off views of a routed database to `build/handoff/`.
+SIGNOFF_RECORD=--record` also renews `runs/signoff.csv`. After the base layout it runs the ECO
+stage, writes the hand-off views and judges the ECO's result, or the base layout if the ECO
+stopped, which its summary says. It runs outside CI and took about five hours in run signoff_02,
+whose detailed routing alone took 2 hours 10 minutes on 12 threads and peaked at 47.8 GB, so a
+48 GB machine needs some swap for it. `make handoff` writes the hand-off views of a routed database to `build/handoff/`.
 
 Other targets: `make bench` (the twelve bench runs), `make isolation` (the disabled-antenna toggle
 check), `make place`, `make floorplan-check`, `make early`, and `make check-own` (the project's own
