@@ -19,6 +19,41 @@ puts "Clock pins of [dict size $::sram_clock_nets] SRAMs taken off the clock net
 # A gate whose registers lie far apart gets a subtree up to 200 ps deep, with long wires at its leaves. Split
 # such a gate by location into clones, each clocking the registers of one tile, so that every gated subtree
 # stays local and the balancing after the tree has little to make up.
+# A gate whose enable comes from an input port through a few gates is kept whole, where placement put it
+# near its enable's logic. Its clones would stand up to 270 um from the port, and the enable's wire to them
+# does not fit in what the port's input delay and the gate's early clock leave of the period (run
+# closure_01: tone_valid to a clone of u_tone_ingest.u_input_gate, -107 ps after the tree).
+proc enable_port {net depth} {
+  if {$net eq "NULL" || $depth > 64} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [$bterm getName]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+    return ""
+  }
+
+  # Count logic levels only, since placement and repair buffer the enable's wire
+  set step [expr {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] ? 1 : 16}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set port [enable_port [$iterm getNet] [expr {$depth + $step}]]
+      if {$port ne ""} {
+        return $port
+      }
+    }
+  }
+  return ""
+}
+
 set clone_tile_um [expr {[info exists ::env(GATE_TILE_UM)] ? $::env(GATE_TILE_UM) : 40.0}]
 set dbu [$block getDbUnitsPerMicron]
 set tile [expr {int($clone_tile_um * $dbu)}]
@@ -42,6 +77,11 @@ foreach inst [$block getInsts] {
     }
   }
   if {[llength $sinks] < 2} {
+    continue
+  }
+  set port [enable_port [[$inst findITerm ENA] getNet] 0]
+  if {$port ne ""} {
+    puts "Clock gate [$inst getName] kept whole: its enable comes from port $port"
     continue
   }
   set xs {}
