@@ -237,3 +237,40 @@ about 1.1 GB for each percent of the die and passed 29 GB. The stage therefore c
 memory before detailed routing (``ECO_ROUTE_MEMORY_GB``, 48 GB, the base route's peak) and fails
 without it, and ``make signoff`` then judges the base layout and says so in its summary. When the
 repair changes no net, the stage keeps the routed wiring and writes its database at once.
+
+Clock-gate enables
+==================
+
+The first front-end run with all of the fixes above (commit ``1cfdbdd``: synthesis, floorplan and
+placement at ``ce698de``, the tree and global route at ``1cfdbdd``) ended the tree stage at
+-111.4 ps after repair (-296.9 ps before), with the worst endpoint the enable of the tone-ingest
+input gate::
+
+   tone_valid (in)                           823.6
+   place14537/Y (BUFx12f_ASAP7_75t_SL)        979.2
+   _236527_/Y (AND2x4_ASAP7_75t_SL)          1062.7
+   wire16298/Y (BUFx16f_ASAP7_75t_SL)        1217.5
+   u_tone_ingest.u_input_gate.u_icg/ENA      1249.2   required 1142.4   slack -106.8
+
+The input delay of ``tone_valid`` takes 360 ps from the mean clock arrival, and the gate is clocked
+137 ps before it. Now that synthesis keeps the copies that the RTL makes of the ingest registers,
+the gate's registers spread across the die, and the tree stage split it into eight clones, up to
+x = 272 µm. The enable's AND gate was placed among them, so even the clone beside the pin got
+430 ps of enable wire. The tree stage now keeps a gate whole when its enable comes from an input
+port through a few gates (seven gates in this netlist: ``tone_valid``, ``bus_in_valid``,
+``job_valid``, ``est_req_valid``, ``result_ready`` and ``paddr``), so that the gate stays by its
+enable's logic and the tree carries the gated clock to the registers. On the same placement:
+
+==========================================  ======================  ======================
+Tree stage, closure_01's placement          Gates split             Port-fed gates whole
+==========================================  ======================  ======================
+Setup at SS after repair, flow (ps)         -111.4                  +3.3
+Hold at FF after repair, flow (ps)          +15.0                   +15.0
+Setup and hold, reloaded (ps)               not read                +5.2, +11.0
+Hold buffers                                2,750                   3,144
+Slew and load misses at SS                  not read                0
+==========================================  ======================  ======================
+
+The global route of the first tree gave 0 overflow and 27.4% usage (signoff_02: 28.9%). M5 to M7
+kept their capacity under the new grid (1,309,530, 976,083 and 1,080,158 against 1,309,530,
+976,083 and 1,081,061 in signoff_02).
