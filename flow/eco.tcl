@@ -24,7 +24,39 @@ proc report_eco {stage} {
   puts "eco: $stage [string trim [exec grep VmHWM /proc/[pid]/status]]"
 }
 
-# Snapshot every signal net's pins and their cells' places
+# Count the pins whose slew is within the margin of its limit, at any corner
+proc slew_misses {margin} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count 10000 -verbose
+  set report [sta::redirect_string_end]
+  set count 0
+  foreach {- limit slew} [regexp -all -inline {max slew\s+(\S+)\s+slew\s+(\S+)} $report] {
+    if {$slew > $limit * (1 - $margin / 100.0)} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Describe a cell pin by its shapes, which a Vt swap keeps
+proc pin_shapes {mterm} {
+  set key "[[$mterm getMaster] getName]/[$mterm getName]"
+  if {![dict exists $::pin_shapes $key]} {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend shapes [expr {$layer eq "NULL" ? "via" : [$layer getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    dict set ::pin_shapes $key $shapes
+  }
+  return [dict get $::pin_shapes $key]
+}
+set ::pin_shapes [dict create]
+
+# Snapshot every signal net's pins: their shapes and their cells' places
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -34,7 +66,8 @@ proc net_pins {block} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+      set mterm [$iterm getMTerm]
+      lappend terms "[$inst getName]/[$mterm getName] [pin_shapes $mterm] [$inst getLocation] [$inst getOrient]"
     }
     foreach bterm [$net getBTerms] {
       lappend terms "port [$bterm getName]"
@@ -60,10 +93,78 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 log_cmd global_route -start_incremental
 
-# Repair slew, setup and hold on the extracted parasitics
-log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 20 -verbose
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Repair setup by Vt swaps first. The L, R and SL flavours of a cell share its footprint and pin shapes, so
+# a swap leaves every wire as it is.
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_pin_swap \
+  -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -max_passes 20
+
+# Slow the cells on fast-corner hold misses down by one flavour (SL, L, R) where setup keeps its margin
+set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
+set rejected [dict create]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set slowed 0
+  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 10000 \
+                      -endpoint_path_count 1 -slack_max [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]] {
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+      if {[$pin is_top_level_port]} {
+        break
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[[$inst getMaster] isSequential]} {
+        break
+      }
+      if {![$pin is_driver] || [dict exists $rejected [$inst getName]]
+          || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] - base flavour]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set slower [[ord::get_db] findMaster $base[dict get {SL L L R} $flavour]]
+      if {$slower eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $slower
+      set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] max]
+      if {$path ne "NULL" && [$path slack] < $setup_margin} {
+        $inst swapMaster $master
+        dict set rejected [$inst getName] 1
+      } else {
+        incr slowed
+      }
+    }
+  }
+  puts "eco: hold pass $pass slowed $slowed cells"
+}
+
+# Count the cells swapped, and judge the round at the ECO's margins
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr swapped
+    dict set masters $name [[$inst getMaster] getName]
+  }
+}
+set slew [slew_misses $::env(ECO_SLEW_MARGIN)]
+puts "eco: Vt swaps $swapped cells, $slew slew misses within $::env(ECO_SLEW_MARGIN)%"
+report_eco vt_swapped
+set metal_free [expr {$slew == 0}]
+foreach corner $::env(CORNERS) {
+  if {[sta::worst_slack -corner $corner -max] < $::env(ECO_SETUP_MARGIN)
+      || [sta::worst_slack -corner $corner -min] < $::env(ECO_HOLD_MARGIN)} {
+    set metal_free 0
+  }
+}
+
+# Repair slew, setup and hold on the extracted parasitics, unless the swaps met every margin
+if {!$metal_free} {
+  # Give repair_design the parasitics source that it sees in a fresh session. Left at detailed routing by
+  # repair_timing, it builds each net's tree from the global routes and stopped on a net whose route from the
+  # drawn wires misses a pin (RSZ-0074).
+  est::set_parasitics_src placement
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 20 -verbose
+  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 
 # Legalize the new and resized cells only, around the others held in place
 set locked {}

@@ -274,3 +274,15 @@ Slew and load misses at SS                  not read                0
 The global route of the first tree gave 0 overflow and 27.4% usage (signoff_02: 28.9%). M5 to M7
 kept their capacity under the new grid (1,309,530, 976,083 and 1,080,158 against 1,309,530,
 976,083 and 1,081,061 in signoff_02).
+
+A first round of the ECO now repairs by Vt swaps alone, which keep every wire: the L, R and SL
+flavours of each of the 212 cells used have equal footprints and pin shapes (2,652 pin pairs
+compared), and the changed-net test compares pin shapes instead of cell names. Setup is repaired
+by ``repair_timing -sequence vt_swap``, and fast-corner hold misses by slowing the cells on their
+paths one flavour where setup keeps its margin. If this round meets every margin, nothing is routed
+again. On signoff_02's database it took setup from -27.2 ps to +6.1 ps with 18 swaps, but hold at
+FF only from -18.8 ps to -14.3 ps (147 swaps) and it left 1,984 pins within 20% of the slew
+limit, so the full repair followed and the stage stopped at the memory check. The hold misses left
+are input ports through one input buffer (``tone_data[15]`` to ``u_tone_ingest.wr_data[15]``),
+under the flow's constraints, which take the inputs' early arrival 15 ps before sign-off's, plus
+the ECO's 10 ps margin; only inserted delay covers them.
