@@ -286,3 +286,27 @@ limit, so the full repair followed and the stage stopped at the memory check. Th
 are input ports through one input buffer (``tone_data[15]`` to ``u_tone_ingest.wr_data[15]``),
 under the flow's constraints, which take the inputs' early arrival 15 ps before sign-off's, plus
 the ECO's 10 ps margin; only inserted delay covers them.
+
+Front end with all fixes
+========================
+
+Synthesis, floorplan and placement ran at commit ``ce698de`` (RTL of ``27e5e0b``) in a clean
+clone, and the tree and global route at ``a05a523`` on that placement, with 8 threads:
+
+===========================  ==============================  ==============================
+Stage                        signoff_02                      closure_01
+===========================  ==============================  ==============================
+Synthesis                    135,301 cells, 18,799 flops     19,246 flops kept by name
+Floorplan                    derived outline, 52.8%          adopted outline, 53.1%
+Placement (global)           15 min                          15 min
+Tree: setup, hold (flow)     -12.2, -7.55 ps                 +3.3, +15.0 ps
+Tree: hold buffers           11,218                          3,144
+Tree stage time              17 min 48 s                     11 min 16 s
+Global route overflow        0, 28.9% used                   0, 27.4% used
+Global route: setup, hold    +0.6, +15.0 ps (flow)           +5.2, +10.8 ps (reloaded)
+Hold buffers in all          11,706                          3,384
+Cells after global route     152,390                         151,455
+===========================  ==============================  ==============================
+
+Global route's repair did not reach the 30 ps setup margin (139 endpoints under it, RSZ-0062),
+so the margin was met only in part. Detailed routing started from this database on 12 threads.

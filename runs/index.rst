@@ -19,6 +19,8 @@ signoff_01_   22fe069     global route    +0.8             0                +15.
 signoff_02_   22fe069     clock tree      -12.2            not read         -7.6       not run   not run  not read
 signoff_02_   22fe069     global route    +0.6             0                +15.0      0         not run  not read
 signoff_02_   22fe069     sign-off        -27.2            -0.308           -0.5       0         0        21,771
+closure_01_   27e5e0b     clock tree      +3.3             0                +15.0      not run   not run  not read
+closure_01_   27e5e0b     global route    +5.2             0                +10.8      0         not run  21,520
 ============  ==========  ==============  ===============  ===============  =========  ========  =======  =========
 
 .. _place_01: place_01.rst
@@ -37,7 +39,11 @@ survivors of the mutants run on the RTL of ``22fe069``.
 .. _bench_01: bench_01.rst
 .. _bench_02: bench_02.rst
 
-The repaired row is from ``flow/report_repaired.tcl`` on a copy of the placed database.
+The repaired row is from ``flow/report_repaired.tcl`` on a copy of the placed database. The
+closure_01 global-route row re-times the global-route database with placement parasitics, since
+the flow's own last report of that stage is not written, and its area includes the taps.
+
+.. _closure_01: closure_01.rst
 
 RTL freeze
 ==========
@@ -56,4 +62,3 @@ The RTL changed once after the freeze:
   With the change the bench passes 12 of 12 runs, mutants and coverage pass, and the rtl check on
   the floorplan netlist proves 20,010 of 20,010 registers (run closure_01_).
 
-.. _closure_01: closure_01.rst
