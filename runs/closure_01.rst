@@ -301,7 +301,7 @@ Floorplan                    derived outline, 52.8%          adopted outline, 53
 Placement (global)           15 min                          15 min
 Tree: setup, hold (flow)     -12.2, -7.55 ps                 +3.3, +15.0 ps
 Tree: hold buffers           11,218                          3,144
-Tree stage time              17 min 48 s                     11 min 16 s
+Tree stage time              17 min 48 s                     10 min 4 s
 Global route overflow        0, 28.9% used                   0, 27.4% used
 Global route: setup, hold    +0.6, +15.0 ps (flow)           +5.2, +10.8 ps (reloaded)
 Hold buffers in all          11,706                          3,384
