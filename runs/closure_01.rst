@@ -308,5 +308,10 @@ Hold buffers in all          11,706                          3,384
 Cells after global route     152,390                         151,455
 ===========================  ==============================  ==============================
 
+signoff's rtl item on the global-route database of this run (``files.odb`` pointed at it in a
+scratch copy of the configuration) passed all six of its items in 179 s: 20,011 of 20,011
+registers' next states, 424 of 424 outputs, 19,245 registers' clocks and resets and 675 macro
+inputs proved equal to the RTL, compared with ``scan_en`` at 0.
+
 Global route's repair did not reach the 30 ps setup margin (139 endpoints under it, RSZ-0062),
 so the margin was met only in part. Detailed routing started from this database on 12 threads.
