@@ -17,7 +17,8 @@ Contents
 =================================  ============================================================
 Item                               Content
 =================================  ============================================================
-RTL                                ``rtl/``, frozen at commit ``22fe069``, 16 lanes
+RTL                                ``rtl/``, frozen at ``22fe069`` with one recorded change
+                                   (``27e5e0b``), 16 lanes
 Testbench                          ``tb/``, twelve runs, with the full-load, one-antenna and
                                    idle workloads that give the power figures
 Reference model and cases          ``model/`` and ``tests/cases/``
