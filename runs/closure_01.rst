@@ -315,3 +315,38 @@ inputs proved equal to the RTL, compared with ``scan_en`` at 0.
 
 Global route's repair did not reach the 30 ps setup margin (139 endpoints under it, RSZ-0062),
 so the margin was met only in part. Detailed routing started from this database on 12 threads.
+
+Detailed route
+==============
+
+Detailed routing of the new front end ran from the global-route database on 12 threads and
+converged to no violation in eight passes, in 2 h 35 min with pin access, against 2 h 10 min for
+signoff_02. The antenna check after it found no violation. Each pass that matters ended with
+fewer violations than signoff_02's:
+
+==========================  ======================  ============================
+Pass                        signoff_02              closure_01
+==========================  ======================  ============================
+First (0th)                 36,381                  33,647 (39 min)
+1st                         4,158                   3,564 (62 min)
+2nd                         2,570                   1,867 (28 min)
+3rd                         70                      56 (13 min)
+4th to 7th                  11, 8, 8, 0             3, 3, 0 and done
+==========================  ======================  ============================
+
+The router's memory reached 47.7 GB in its own figure (48.8 GB peak resident in ``time -v``)
+within the first pass, the whole of the machine's memory, and about 20 GB more went to swap,
+which slowed the 1st pass. Fewer hold buffers did not bring the peak down. The new grid has
+995,000 V8 cuts and 170,000 V7 cuts against 60,000 and 45,000 before, out of 6.4 million supply
+cuts in all (4.65 million of them V1 on the rails, as before); whether the router's memory
+follows them was not measured. The router therefore still needs swap on a 48 GB machine, and
+bringing its peak under the machine's memory stays open.
+
+Not run in this round: sign-off on the new layout, the ECO on it and the own checks on it. The
+session ended while the flow's final stages ran, so the routed database has no final report, no
+extraction and no GDS in this record. The picture is the routed database, drawn by
+``make flow-picture``.
+
+.. image:: closure_01_routed.png
+   :width: 100%
+

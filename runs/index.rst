@@ -21,6 +21,7 @@ signoff_02_   22fe069     global route    +0.6             0                +15.
 signoff_02_   22fe069     sign-off        -27.2            -0.308           -0.5       0         0        21,771
 closure_01_   27e5e0b     clock tree      +3.3             0                +15.0      not run   not run  not read
 closure_01_   27e5e0b     global route    +5.2             0                +10.8      0         not run  21,520
+closure_01_   27e5e0b     detailed route  not read         not read         not read   0         0        not read
 ============  ==========  ==============  ===============  ===============  =========  ========  =======  =========
 
 .. _place_01: place_01.rst
@@ -32,7 +33,8 @@ closure_01_   27e5e0b     global route    +5.2             0                +10.
 The tree and global-route rows read the flow's own constraints, in which hold carries a 15 ps
 margin and the scan inputs 25 ps more. The sign-off row is ``signoff``'s, on the extracted final
 database, with setup at SS and hold at FF. Area counts standard cells without taps, except in the
-sign-off row, which gives ``signoff``'s cell area. Overflow and DRC are not reported before global routing.
+sign-off row, which gives ``signoff``'s cell area. Overflow and DRC are not reported before global routing; the closure_01
+detailed-route row gives the router's own count of violations.
 Run bench_01_ records the bench, mutants and coverage, and run bench_02_ the tests added for the
 survivors of the mutants run on the RTL of ``22fe069``.
 
