@@ -342,10 +342,27 @@ cuts in all (4.65 million of them V1 on the rails, as before); whether the route
 follows them was not measured. The router therefore still needs swap on a 48 GB machine, and
 bringing its peak under the machine's memory stays open.
 
-Not run in this round: sign-off on the new layout, the ECO on it and the own checks on it. The
-session ended while the flow's final stages ran, so the routed database has no final report, no
-extraction and no GDS in this record. The picture is the routed database, drawn by
-``make flow-picture``.
+The flow's final stage then filled the layout and extracted it with OpenRCX (``6_final.spef``).
+Timing that extraction with sign-off's functional constraints (``scan_en`` held at 0, no flow
+margins), both corners in one session, gives:
+
+==================  ==========  ==========
+Corner              Setup (ps)  Hold (ps)
+==================  ==========  ==========
+slow                +20.8       +30.2
+fast                +225.8      +9.2
+==================  ==========  ==========
+
+The worst setup endpoint is ``u_dmrs_estimator.estimate_rows[127]``, the worst hold endpoint
+``u_tone_ingest.g_resolve[0].g_piece[2].value[0]``, and no pin is over the slew limit at the slow
+corner. These are the project's own figures on the flow's extraction, not sign-off's: ``signoff``
+extracts again with its own via resistances, and in run signoff_02 it was not compared with the
+flow's extraction. The flow's final report also ran its own static drop, with vectorless activity
+at the slow corner (263 mW) and every M9 strap as a feed: 34.1 mV (5.42%), against 40.0 mV (6.35%)
+at 272 mW in signoff_02. It is not the sign-off feed or workload, and it is listed here as read.
+
+Not run in this round: ``signoff`` on the new layout, its GDS, the ECO on it and the own checks on
+it. The picture is the routed database, drawn by ``make flow-picture``.
 
 .. image:: closure_01_routed.png
    :width: 100%

@@ -48,8 +48,9 @@ closure_01, RTL of `27e5e0b`): the tree stage ended at +3.3 ps setup and +15.0 p
 flow's view with 3,144 hold buffers, global route had no overflow and +5.2 ps and +10.8 ps
 re-timed, the rtl item passed on that netlist (20,011 of 20,011 registers), and detailed routing
 converged to no violation and no antenna violation in eight passes (2 h 35 min on 12 threads).
-The router still peaked at the machine's 47.7 GB with about 20 GB in swap. The session ended
-before the final stages, extraction and sign-off of that layout.
+The router still peaked at the machine's 47.7 GB with about 20 GB in swap. On the flow's own
+extraction of that layout, with sign-off's constraints, setup reads +20.8 ps at SS and hold
++9.2 ps at FF with no slew miss at SS; `signoff` has not judged it yet.
 
 The locked limits changed in this round: the IR drop check takes each SRAM at its own Liberty power
 with nothing added, and the die area of at most 54,700 µm² is locked. The core outline is now
