@@ -155,8 +155,20 @@ foreach corner $::env(CORNERS) {
   }
 }
 
+# A repair that changes nets needs a detailed route, whose first pass visits every worker of the die: it
+# passed 29 GB a fifth of the way through on the database of run signoff_02, and the base run's own detailed
+# route peaked at 48 GB. On a machine with less memory than ECO_ROUTE_MEMORY_GB the Vt round's result, which
+# needs no routing, is kept and judged as it is. The machine's total memory decides, so that the outcome does
+# not depend on what else runs beside the stage.
+set total_memory [lindex [regexp -all -inline {\S+} [lindex [split [exec free -g] \n] 1]] 1]
+set can_route [expr {![env_var_exists_and_non_empty ECO_ROUTE_MEMORY_GB] || $total_memory >= $::env(ECO_ROUTE_MEMORY_GB)}]
+if {!$metal_free && !$can_route} {
+  puts "eco: the Vt round leaves margins unmet, but a repair of nets needs $::env(ECO_ROUTE_MEMORY_GB) GB for\
+    detailed routing and the machine has $total_memory GB: the Vt round's result is kept"
+}
+
 # Repair slew, setup and hold on the extracted parasitics, unless the swaps met every margin
-if {!$metal_free} {
+if {!$metal_free && $can_route} {
   # Give repair_design the parasitics source that it sees in a fresh session. Left at detailed routing by
   # repair_timing, it builds each net's tree from the global routes and stopped on a net whose route from the
   # drawn wires misses a pin (RSZ-0074).
