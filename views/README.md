@@ -1,8 +1,10 @@
 # Hand-off views
 
 The text views of the routed block, as `make handoff` writes them to `build/handoff/` and copies
-them here. They were built from the final database of run signoff_02,
-whose layout is not signed off.
+them here. They were built from the final database of run signoff_03, whose layout is not
+signed off: the clock tree below the tone-ingest input gate misses the clock slew and port skew
+limits (signoff/pending). The ECO stage's result on that layout, two input buffers moved to a
+slower Vt, gave byte-identical files.
 
 | File | View | Written by |
 |---|---|---|
