@@ -6,8 +6,9 @@ Belay-SSD is delivered as one flat hard block, ``belay_ssd``, of 329.40 µm by 1
 SRAM macros inside. It sits in the slot between the FFT engine to the west and the PDSCH
 estimator to the east, and it carries the FFT engine's symbol bus between them. The ports and
 their behavior are specified in *Belay-SSD interface*, and this note gives what you must provide
-around the block and what you get with it. Figures come from run signoff_02 unless another run
-is named.
+around the block and what you get with it. Figures come from run signoff_04 unless another run
+is named. Run signoff_04 judged the layout of run closure_01, which runs signoff_03 and
+signoff_04 share, and the views in ``views/`` come from it.
 
 The block is **not signed off**. Section "What is not signed off" lists the open misses.
 
@@ -35,22 +36,25 @@ the insertion delay of each clock pin of the block.
 =====  ============  ============  ============
 Clock  SS (ps)       TT (ps)       FF (ps)
 =====  ============  ============  ============
-clk    403.3         298.0         237.8
-pclk   149.4         110.9         89.1
+clk    400.2         296.2         236.8
+pclk   166.7         123.1         97.9
 =====  ============  ============  ============
 
 The figures are the same in ``func`` and ``shift``. The clock tree of ``clk`` has a skew of
-81.9 ps over all its registers at SS. The registers on port paths lie closer to the mean, and
-the largest offset of a port register from it is:
+118.0 ps over all its registers at SS. The registers on port paths lie closer to the mean, except
+those of the tone ingest's input stage, and the largest offset of a port register from it is:
 
 =====  ==============  ============  ============  ============  ===============
 Clock  Port registers  SS (ps)       TT (ps)       FF (ps)       Limit (ps)
 =====  ==============  ============  ============  ============  ===============
-clk    887             26.2          23.6          26.5          45.2
-pclk   46              68.1          49.9          39.7          500
+clk    887             98.1          83.5          76.4          45.2
+pclk   46              72.6          52.5          41.1          500
 =====  ==============  ============  ============  ============  ===============
 
-The limit is 5% of the clock period. The Liberty models carry the clock network inside their
+The limit is 5% of the clock period. In ``clk``, 64 port registers at SS and 50 at TT and FF lie
+beyond it, all below the tone-ingest input clock gate (``tone_valid``, ``tone_data``): they are
+clocked up to 98 ps late, which gives the ingest ports' input paths that much more time and
+their hold that much less. This is a miss of the layout, listed in "What is not signed off". The Liberty models carry the clock network inside their
 arcs and take no source latency, so your tree adds its own.
 
 
@@ -146,13 +150,15 @@ the typical corner (TT, 0.70 V, 25 °C), is:
 Workload        Total (mW)    Standard cells   SRAMs (mW)    Cells against full
                               (mW)                           load
 ==============  ============  ===============  ============  ====================
-Full load       95.0          67.0             28.0
-One antenna     71.4          43.4             28.0          64.8% (at most 70%)
-Idle            33.7          5.8              27.9          8.7% (at most 15%)
+Full load       93.9          65.9             28.0
+One antenna     71.1          43.1             28.0          65.4% (at most 70%)
+Idle            33.4          5.5              27.9          8.3% (at most 15%)
 ==============  ============  ===============  ============  ====================
 
 The SRAM clocks run on the free ``clk``, so each SRAM draws about 3.1 mW in every workload,
-idle included. ``make check-power`` writes these figures with the window of each workload.
+idle included. ``make check-power`` writes these figures with the window of each workload
+(run signoff_04, on the ECO variant's final netlist and extraction). ``signoff``'s own power
+figure for full load is 92.55 mW, with 28.15 mW in the SRAMs.
 
 Supply feed
 -----------
@@ -165,13 +171,13 @@ wide with one VDD and one VSS strap in each 8.0 µm, so each pad lands on two st
 net. The IR drop figure holds for this feed only, and a pad that misses its straps, a sparser
 array or a smaller pad raises the drop.
 
-At the full-load workload the block drew 120.6 mW in run signoff_02's sign-off figure, with 3 mW
-added to each SRAM as the limits then took, or 172 mA on each rail at 0.7 V. With the SRAMs at
-their Liberty power alone it draws 93.6 mW (134 mA). Most of the current enters near the tone
-banks in the north-west. On the new grid the busiest bumps carry about 33 mA (VDD at
-(64.70, 82.89) µm) and 38 mA (VSS at (64.70, 132.89) µm) at the higher figure, and the quietest
-3 to 5 mA. These currents are estimates on signoff_02's placement (``scripts/estimate_ir.tcl``),
-not sign-off figures.
+At the full-load workload the block draws 92.55 mW in run signoff_04's sign-off figure, or
+132 mA on each rail at 0.7 V, and ``signoff`` reads a static drop of 0.93% on VDD (6.5 mV) and
+0.91% on VSS (6.4 mV) with this feed. Most of the current enters near the tone banks in the
+north-west. The project's own estimate (``scripts/estimate_ir.tcl``) put the busiest bumps at
+about 33 mA (VDD at (64.70, 82.89) µm) and 38 mA (VSS at (64.70, 132.89) µm), and the quietest at
+3 to 5 mA, on signoff_02's placement at the 120.6 mW that signoff_02 then read; the current run's
+bump currents were not computed.
 
 
 Scan
@@ -182,19 +188,17 @@ and ordered along the clock tree. Chain n runs
 from ``scan_in[n]`` to ``scan_out[n]``. A chain does not mix ``clk`` and ``pclk`` flops and needs
 no lockup latch, and no chain ends on the first stage of a synchronizer.
 
-The lengths below are those of run signoff_02. The next run's netlist keeps every RTL register as
-a flop of its own (19,244 flops at the floorplan), so the lengths will change.
+The lengths below are those of run signoff_04.
 
 ==================  ========  ==============  ===================================
 Chains              Clock     Length (flops)  Ports
 ==================  ========  ==============  ===================================
-0 to 12, even       ``clk``   1,248           ``scan_in[n]``, ``scan_out[n]``
-1 to 13, odd        ``clk``   1,249           ``scan_in[n]``, ``scan_out[n]``
-14                  ``clk``   1,249           ``scan_in[14]``, ``scan_out[14]``
+2, 5, 8, 11, 14     ``clk``   1,279           ``scan_in[n]``, ``scan_out[n]``
+other 0 to 13       ``clk``   1,278           ``scan_in[n]``, ``scan_out[n]``
 15                  ``pclk``  71              ``scan_in[15]``, ``scan_out[15]``
 ==================  ========  ==============  ===================================
 
-The scan flops (18,799 in run signoff_02) have an inverted output only, and each flop's QN feeds the next one's SI,
+The scan flops (19,246 in run signoff_04) have an inverted output only, and each flop's QN feeds the next one's SI,
 so the data invert at every flop. A chain of odd length returns its input inverted at
 ``scan_out``. The flow writes the order of each chain to ``scan_chains.txt`` beside the final
 database.
@@ -262,13 +266,14 @@ delay from the early one, as the reference pin does. Each file needs no other, s
 the corner that you time. Both modes take the arrivals measured with the functional
 constraints, because the tree is the same and every clock gate is open in shift.
 
-Read on the final database at SS, the stand-alone ``func`` constraints give the worst setup and
+Read on run signoff_02's final database at SS, the stand-alone ``func`` constraints gave the worst setup and
 hold slack of every port group within 0.1 ps of the committed ones, the path from ``paddr`` to
 ``prdata`` included. The files keep the flow's ``SCAN_EN_FREE`` branches, which are inactive
 unless that variable is set.
 
-The views in ``views/`` were built from the final database of run signoff_02 and equal a fresh
-``make handoff`` on that database. They come from a layout that is not signed off.
+The views in ``views/`` were built from the final database of run signoff_03, and sign-off's
+``rebuilt`` check found them equal to a fresh ``make handoff`` on the ECO variant's final database
+in run signoff_04. They come from a layout that is not signed off.
 
 The SRAMs have a typical view only, with a 10% derate applied. Timing figures on paths through
 them, in the Liberty models and in the sign-off reports alike, are therefore estimates.
@@ -277,18 +282,19 @@ them, in the Liberty models and in the sign-off reports alike, are therefore est
 What is not signed off
 ======================
 
-Run signoff_02's verdict is SIGNOFF FAIL. These misses are open and stand in the pending list of
-the sign-off configuration:
+Run signoff_04's verdict is SIGNOFF OPEN: every check passes but ``clocks``, whose misses stand in
+the pending list of the sign-off configuration:
 
 =================================  ==========================================================
-Check                              Miss in run signoff_02
+Check                              Miss in run signoff_04
 =================================  ==========================================================
-Setup, ``func``, SS                -27.2 ps on 28 of 38,749 endpoints
-Hold, FF, both modes               -0.5 ps on ``tone_data[15]``
-Slew at most 0.32 ns               167 pins over at SS (worst 0.437 ns), 10 at TT, 15 at FF
-Static IR drop at most 3%          7.58% on VDD and 7.66% on VSS
-Netlist against RTL                3,499 of 19,857 registers not matched, not analysed yet
+Port skew of ``clk``               64 port registers at SS (worst 98.1 ps from the mean, at most
+                                   45.2 ps), 50 at TT and FF, all below the tone-ingest input
+                                   clock gate
+Clock slew at TT, at most 60 ps    51 clock pins (worst 130.95 ps), below the same gate
 =================================  ==========================================================
 
-The ECO stage that repairs the timing and slew misses on the routed database has not run to its
-end. The views come from the database with these misses.
+The registers below that gate take ``tone_data`` and are clocked late, which widens the ingest
+inputs' setup budget and narrows their hold inside the block (hold passes at every corner, worst
++9.2 ps at FF over the whole block). Their fix goes to the tree stage and needs a new layout; the
+views here come from the layout with these misses.

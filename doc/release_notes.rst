@@ -9,7 +9,8 @@ Release 1.0
 
 Release 1.0 is commit |release_commit|. It hands over the Belay-SSD block, the SSS and PBCH-DMRS
 hypothesis detector of the cell searcher, as one flat ASAP7 hard block at 1105.92 MHz with nine
-256x64 SRAM macros. The layout is that of run signoff_02, and it is **not signed off**.
+256x64 SRAM macros. This draft describes the layout of run closure_01 as judged in run
+signoff_04, which is **not signed off**; the release run from an empty build folder has not run.
 
 Contents
 --------
@@ -28,9 +29,9 @@ Sign-off configuration             ``signoff/``, with the pending list of open m
 Own checks                         ``scripts/``: floorplan, scan shift, clock gating, SLVT share,
                                    power ratios, operand isolation, four-state reset run
 Documents                          specification, interface, integration notes, design review
-Run records                        ``runs/``, up to run signoff_02
+Run records                        ``runs/``, up to runs signoff_03 and signoff_04
 Hand-off views                     ``views/``: LEF, Liberty at SS and FF, stand-alone
-                                   constraints of both modes at SS and FF
+                                   constraints of both modes at SS and FF, from run signoff_03
 =================================  ============================================================
 
 GDS, netlist and SPEF are not kept in the repository. ``make handoff`` writes them, with the text
@@ -40,39 +41,39 @@ views, to ``build/handoff/`` from the final database, and *Belay-SSD integration
 Measured results
 ----------------
 
-The figures of run signoff_02 are given in the README's table of targets. The main ones are:
+The figures of run signoff_04 are given in the README's table of targets. The main ones are:
 
 ===================================  ===============================  =====================
-Target                               Run signoff_02                   Status
+Target                               Run signoff_04                   Status
 ===================================  ===============================  =====================
-Setup at SS, 904.2 ps                -27.2 ps on 28 endpoints         open
-Hold at SS, TT and FF                -0.5 ps at FF on one input       open
-Slew at most 0.32 ns                 167 pins over at SS              open
-Static IR drop at most 3% per rail   7.58% on VDD, 7.66% on VSS       open
+Setup at SS, 904.2 ps                +20.8 ps                         met
+Hold at SS, TT and FF                +30.2, +18.4, +9.2 ps            met
+Slew at most 0.32 ns                 0 pins over (worst 0.307 ns)     met
+Clock slew at TT at most 60 ps       130.95 ps on 51 clock pins       open
+Port registers within 45.2 ps of     98.1 ps at SS, 64 registers      open
+the mean clock arrival
+Static IR drop at most 3% per rail   0.93% on VDD, 0.91% on VSS       met
 Full-load occasion within 6,400      5,992 cycles                     met
 cycles
-Idle power at most 15%               8.66% of full-load cell power    met
-One-antenna power at most 70%        64.81% of full-load cell power   met
-Flops behind clock gates, 90%        98.97%                           met
-SLVT at most 32% of cells            15.81%                           met
-Routing, DRC, LVS, antennas          clean                            met
+Idle power at most 15%               8.34% of full-load cell power    met
+One-antenna power at most 70%        65.38% of full-load cell power   met
+Flops behind clock gates, 90%        99.01%                           met
+SLVT at most 32% of cells            11.52%                           met
+Routing, DRC, LVS                    clean (DRC on signoff's sample   met
+                                     of 113 of 561 windows)
 ===================================  ===============================  =====================
 
 Known limitations
 -----------------
 
-- The block is not signed off. ``signoff`` gives SIGNOFF FAIL on run signoff_02, and every open
-  miss stands in the pending list with its figure.
-- Setup misses by 27.2 ps at SS and hold by 0.5 ps at FF on ``tone_data[15]``, and 167 pins
-  exceed the slew limit at SS. The ECO stage repairs them on the routed database, but it has not
-  run to its end and ``make signoff`` does not call it yet.
-- Static IR drop is 7.58% on VDD and 7.66% on VSS against 3%, with the worst drop among the
-  tone-bank SRAMs in the west third of the die. The flow now builds a denser M8 and M9 mesh fed
-  by bump pads, which the project's own estimate puts at 1.31% and 1.59% on the placement of run
-  signoff_02, but no run has built it yet.
-- The comparison of the final netlist with the RTL finds 3,499 of 19,857 registers that differ or
-  have no partner. They have not been analysed yet. The equivalence of the final and the
-  synthesized netlist and the gate-level simulations pass.
+- The block is not signed off. ``signoff`` gives SIGNOFF OPEN on run signoff_04: the clock tree
+  below the tone-ingest input gate misses the clock slew limit at TT and the port-register skew
+  limit at every corner. The misses stand in the pending list with their figures.
+- The registers below that gate take ``tone_data`` up to 98 ps after the mean clock arrival at
+  SS, which the Liberty views carry; the ingest ports' hold inside the block passes.
+- A build from an empty folder does not repeat the judged layout bit for bit: the flow's
+  floorplan and scan stitch ordered objects by address until after these runs.
+- Detailed routing needs about 20 GB of swap on a 48 GB machine, and the ECO stage makes only
+  Vt swaps there, since a repair of nets needs more memory for detailed routing.
 - The SRAMs have a typical view only, with a 10% derate at every corner, so timing through them
   is an estimate. Their power is what their Liberty view states, about 3.1 mW each at full load.
-- The feed model of the supply and the current of each feed point are not given yet.

@@ -22,6 +22,9 @@ signoff_02_   22fe069     sign-off        -27.2            -0.308           -0.5
 closure_01_   27e5e0b     clock tree      +3.3             0                +15.0      not run   not run  not read
 closure_01_   27e5e0b     global route    +5.2             0                +10.8      0         not run  21,520
 closure_01_   27e5e0b     detailed route  not read         not read         not read   0         0        not read
+signoff_03_   27e5e0b     sign-off        +20.8            0                +9.2       0         0        21,337
+signoff_03_   27e5e0b     tree, trial B   -72.3            not read         +15.0      not run   not run  not read
+signoff_03_   27e5e0b     sign-off (04)   +20.8            0                +9.2       0         0        21,337
 ============  ==========  ==============  ===============  ===============  =========  ========  =======  =========
 
 .. _place_01: place_01.rst
@@ -46,6 +49,12 @@ closure_01 global-route row re-times the global-route database with placement pa
 the flow's own last report of that stage is not written, and its area includes the taps.
 
 .. _closure_01: closure_01.rst
+.. _signoff_03: signoff_03.rst
+
+Runs signoff_03 and signoff_04 (row "sign-off (04)") judged the layout of run closure_01, the
+second on its ECO variant; both are recorded in signoff_03_. The "tree, trial B" row is the tree
+stage of a trial on closure_01's placement that clocks the tone-ingest input gate earlier; it was
+rejected, and its flow change is not committed.
 
 RTL freeze
 ==========
