@@ -197,7 +197,16 @@ foreach gate $gates {
 # Size each fence for its cells and make it exclusive
 set fence_height [expr {$::env(BUS_BAND_UM) - $halo}]
 foreach stage {1 2} {
-  set members [lsort -unique [dict get $stages $stage]]
+  # Take each cell once, in the order of its name: sorting the handles would order them by address, which
+  # changes from run to run, and with it the group's member order and the summed area
+  set by_name [dict create]
+  foreach inst [dict get $stages $stage] {
+    dict set by_name [$inst getName] $inst
+  }
+  set members {}
+  foreach name [lsort [dict keys $by_name]] {
+    lappend members [dict get $by_name $name]
+  }
   if {[llength $members] < 257} {
     utl::error FLW 13 "Bus stage $stage has [llength $members] cells, fewer than its 257 registers"
   }

@@ -161,8 +161,13 @@ foreach chain $chains {
   incr index
 }
 close $report
-# Remove the tie cells that held scan_out low, with their nets
-foreach net [lsort -unique $old_nets] {
+# Remove the tie cells that held scan_out low, with their nets. Each net is taken once, in the order of the
+# chains: sorting the handles would order them by address, which changes from run to run.
+set unique_nets [dict create]
+foreach net $old_nets {
+  dict set unique_nets [$net getName] $net
+}
+foreach net [dict values $unique_nets] {
   if {[llength [$net getBTerms]] > 0} {
     continue
   }
