@@ -68,7 +68,9 @@ Known limitations
 
 - The block is not signed off. ``signoff`` gives SIGNOFF OPEN on run signoff_04: the clock tree
   below the tone-ingest input gate misses the clock slew limit at TT and the port-register skew
-  limit at every corner. The misses stand in the pending list with their figures.
+  limit at every corner. The misses stand in the pending list with their figures. A fix (the
+  gate's registers gathered beside it before the tree) is in the flow and was judged at the tree
+  stage and global route, but no full run has built a layout with it.
 - The registers below that gate take ``tone_data`` up to 98 ps after the mean clock arrival at
   SS, which the Liberty views carry; the ingest ports' hold inside the block passes.
 - A build from an empty folder does not repeat the judged layout bit for bit: the flow's

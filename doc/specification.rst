@@ -441,12 +441,17 @@ The core clock ``clk`` (904.2 ps) drives all interfaces except APB and scan. It 
 entered from the south edge, built in three steps:
 
 1. A clock gate whose flops lie in more than one 40 µm tile is split into clones, one for each
-   tile, each beside its flops. Every gated subtree is then local.
+   tile, each beside its flops. Every gated subtree is then local. A gate whose enable comes from
+   an input port through a few gates is kept whole, beside its enable's logic, since a clone far
+   from the port leaves the enable too little of the period. The tone ingest's input gate is one;
+   its flops, which placement spreads towards the tone banks, are gathered beside it first.
 2. The tree builder balances the gate inputs, the free flops and the SRAM clock pins as ordinary
    sinks. The SRAM clock pins are taken off the net before and hung on the nearest leaf after it.
 3. The subtrees below the gates add 15 to 200 ps. Delay buffers in front of each early gate and
    each group of free flops bring them up to a common target at the slow corner, the 85th
-   percentile of the flops' arrivals.
+   percentile of the flops' arrivals. A gate of step 1 whose flops arrive after the target is
+   instead clocked from higher up the tree, since the port registers below it must lie within 5%
+   of the period of the mean arrival.
 
 The SRAMs stay about 60 ps earlier than the flops, which gives their inputs hold margin and their
 read data more time.

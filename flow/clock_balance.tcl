@@ -156,6 +156,77 @@ proc balance_insert {inst pins count} {
   }
 }
 
+# Clock the late gates whose enable comes from a port earlier
+# cts_pre.tcl keeps these gates whole, so their registers, which often take or drive ports, hang below one
+# subtree, and the balancing below can only delay early groups. Port registers may lie at most 5% of the
+# period from the mean arrival (run signoff_03: the tone-ingest input gate's registers 74 to 131 ps after
+# it at SS). The clock pin of such a gate whose registers arrive after the target moves up the tree, one
+# buffer at a time, until the arrival at the input of the buffer that it then hangs below is earlier than
+# its own was by what its registers are late. The chains are read before any move, on the tree as built.
+# The earlier gate clock takes the same time from the enable's path, which the timing repair after the
+# balancing then has to make up, with the setup margin of the flow; at the tree stage, before that repair,
+# the enable may still read negative.
+proc enable_slack {name} {
+  set paths [find_timing_paths -to [get_pins $name/ENA] -path_delay max]
+  if {![llength $paths]} {
+    return 0.0
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+proc balance_hoist {groups target tolerance} {
+  set chains [dict create]
+  foreach group $groups {
+    lassign $group name pins mean count inst
+    if {![string match ICG* [[$inst getMaster] getName]]
+        || [lsearch -exact $::port_enabled_gates [$inst getName]] < 0 || $mean - $target <= $tolerance} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set own [pin_arrival $inst $clock_pin]
+    set net [$clock_pin getNet]
+    set chain {}
+    while {[llength $chain] < 8} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input [[$driver getInst] getFirstInput]
+      set parent [$input getNet]
+      if {$parent eq "NULL"} {
+        break
+      }
+      set gain [expr {$own - [pin_arrival [$driver getInst] $input]}]
+      lappend chain [list $parent $gain]
+      if {$mean - $gain - $target <= $tolerance} {
+        break
+      }
+      set net $parent
+    }
+    if {[llength $chain]} {
+      dict set chains [$inst getName] [list $clock_pin $chain [expr {$mean - $target}] [enable_slack [$inst getName]]]
+    }
+  }
+  dict for {name entry} $chains {
+    lassign $entry clock_pin chain late slack
+    $clock_pin disconnect
+    $clock_pin connect [lindex $chain end 0]
+  }
+  if {[dict size $chains]} {
+    estimate_parasitics -placement
+  }
+  dict for {name entry} $chains {
+    lassign $entry clock_pin chain late slack
+    puts [format "Clock gate %s moved up %d levels: registers %.1f ps after the target, %.1f ps gained by the tree as built, enable slack %.1f ps before and %.1f ps after, ahead of repair" \
+      $name [llength $chain] $late [lindex $chain end 1] $slack [enable_slack $name]]
+  }
+}
+
+if {[info exists ::port_enabled_gates] && [llength $::port_enabled_gates]} {
+  set groups [balance_groups]
+  balance_hoist $groups [balance_target $groups $balance_percentile] $balance_tolerance
+}
+
 # Raise the early groups in up to three rounds, taking each later round's step from the delay gained
 set balance_step 25.0
 set raised [dict create]

@@ -14,6 +14,9 @@ foreach inst [$block getInsts] {
 }
 puts "Clock pins of [dict size $::sram_clock_nets] SRAMs taken off the clock net"
 
+# Gather the tone ingest's input registers beside their clock gate
+source $::env(BELAY_FLOW)/ingest_move.tcl
+
 # Clock gates spread over the core
 
 # A gate whose registers lie far apart gets a subtree up to 200 ps deep, with long wires at its leaves. Split
@@ -54,6 +57,7 @@ proc enable_port {net depth} {
   return ""
 }
 
+set ::port_enabled_gates {}
 set clone_tile_um [expr {[info exists ::env(GATE_TILE_UM)] ? $::env(GATE_TILE_UM) : 40.0}]
 set dbu [$block getDbUnitsPerMicron]
 set tile [expr {int($clone_tile_um * $dbu)}]
@@ -82,6 +86,7 @@ foreach inst [$block getInsts] {
   set port [enable_port [[$inst findITerm ENA] getNet] 0]
   if {$port ne ""} {
     puts "Clock gate [$inst getName] kept whole: its enable comes from port $port"
+    lappend ::port_enabled_gates [$inst getName]
     continue
   }
   set xs {}

@@ -25,6 +25,8 @@ closure_01_   27e5e0b     detailed route  not read         not read         not 
 signoff_03_   27e5e0b     sign-off        +20.8            0                +9.2       0         0        21,337
 signoff_03_   27e5e0b     tree, trial B   -72.3            not read         +15.0      not run   not run  not read
 signoff_03_   27e5e0b     sign-off (04)   +20.8            0                +9.2       0         0        21,337
+signoff_03_   27e5e0b     tree, trial E   +30.6            not read         +15.0      not run   not run  not read
+signoff_03_   27e5e0b     GRT, trial E    +31.6            0                +14.0      0         not run  27,892
 ============  ==========  ==============  ===============  ===============  =========  ========  =======  =========
 
 .. _place_01: place_01.rst
@@ -54,7 +56,9 @@ the flow's own last report of that stage is not written, and its area includes t
 Runs signoff_03 and signoff_04 (row "sign-off (04)") judged the layout of run closure_01, the
 second on its ECO variant; both are recorded in signoff_03_. The "tree, trial B" row is the tree
 stage of a trial on closure_01's placement that clocks the tone-ingest input gate earlier; it was
-rejected, and its flow change is not committed.
+rejected. The "trial E" rows gather that gate's registers beside it before the tree, on the same
+placement; that change is in the flow, and its global-route row re-times the database with
+placement parasitics, area with taps.
 
 RTL freeze
 ==========

@@ -147,8 +147,8 @@ slows pin access tenfold is no fix. The peak stays open.
 Tree stage fix: attempts
 ========================
 
-Each attempt ran the tree stage, and the last one placement as well, on closure_01's saved
-databases in a scratch clone, and was judged there. None is in the flow yet.
+Each attempt ran the tree stage, or placement and the tree, on closure_01's saved databases in a
+scratch clone, and was judged there. Attempt E is in the flow; the others are not.
 
 A. Clones beside the gate. ``flow/cts_pre.tcl`` split the input gate by tile like the other gates,
    but left the seven clones at the gate, where the enable's logic is. The tree builder then moved
@@ -172,11 +172,48 @@ C. The input stage held in the ingest strip. ``flow/macros.tcl`` put the gate, i
    for now: the region's size and kind (inclusive, 10 um wide) are the next thing to vary, at
    placement.
 
-The class stays in ``signoff/pending`` with signoff_03's figures. The attempts show where its
-cause lies: the enable's logic and the registers that the gate clocks were placed on opposite
-sides of the die, so that either the gate clock or the enable crosses it. The fix has to bring
-them together in placement before the tree; attempt C's region is the way in, and it has to pass
-global placement first.
+D. The input stage moved into the ingest strip before the tree. ``flow/cts_pre.tcl`` moved the
+   same cells (92 by then, the placement buffers of the enable's paths included) from closure_01's
+   placement into the strip and legalized them, with B's earlier gate clock. The gate's registers
+   came 30.6 ps after the target instead of 90.7 ps, and B moved the gate up one level. But the
+   enable's logic is shared: ``job_ready``, ``tone_ready``, the job queue gate's enable and the
+   sequencer's state, which it also feeds, moved west with it, and the tree stage ended at
+   -127.9 ps setup after repair (``job_ready`` -170.2 ps, ``tone_ready`` -156.4 ps in a re-timing
+   of its database). Rejected.
+
+E. The registers gathered beside the gate. ``flow/ingest_move.tcl``, sourced by
+   ``flow/cts_pre.tcl`` before the tree, moves only the 82 registers that the input gate clocks to
+   the gate, which placement had put beside the enable's logic at (257.9, 120.2) um, and legalizes
+   them there; B's earlier gate clock stays in ``flow/clock_balance.tcl``, and on this placement it
+   moved only the symbol bus's input gate (38.3 ps late, one level, 48.1 ps). The registers' data
+   nets to the ``tone_data`` pins and to the banks grow, and those paths have the period's time.
+   Judged on closure_01's placement (8 threads, then global route on 8):
+
+   ===============================================  ======================  ======================
+   Tree stage and global route                      closure_01              Attempt E
+   ===============================================  ======================  ======================
+   Setup after the tree's repair (flow, SS)         +3.3 ps                 +30.6 ps
+   Hold after the tree's repair (flow, FF)          +15.0 ps                +15.0 ps
+   Hold buffers at the tree                         3,144                   1,846
+   Tone-ingest registers, arrival at SS             446.3 to 573.0 ps       445.3 to 474.8 ps
+   Mean arrival of all registers at SS              432.6 ps                429.9 ps
+   Clock pins over 60 ps of slew at SS              59 (worst 159.0 ps)     0 (worst 45.2 ps)
+   Global route overflow, usage                     0, 27.4%                0, 28.4%
+   Setup and hold at global route, re-timed         +5.2 ps, +10.8 ps       +31.6 ps, +14.0 ps
+   Hold buffers in all, cells                       3,384, 151,455          2,448, 151,212
+   ===============================================  ======================  ======================
+
+   The arrivals and slews are read with placement parasitics at SS by a scratch script (not a
+   project check), so they stand until extraction; the clock slew limit is sign-off's at TT, where
+   slews are lower. The latest tone-ingest register lies 44.9 ps after the mean against a limit of
+   45.2 ps at this estimate, which leaves no margin: the next full run decides. Taken into the
+   flow.
+
+The class stays in ``signoff/pending`` with signoff_03's figures until a full run with attempt E
+judges it. The attempts show where its cause lay: the enable's logic and the registers that the
+gate clocks were placed on opposite sides of the die, so that either the gate clock or the enable
+had to cross it. A and B kept that placement; C and D moved the enable's side, which is shared;
+E moves the registers, which only the gate clocks.
 
 Run signoff_04
 ==============
@@ -233,6 +270,7 @@ Repeatability
 The two sorts that ordered objects by address were replaced after these runs: ``flow/macros.tcl``
 now takes the bus fences' members in the order of their names, and ``flow/scan_stitch.tcl``
 deletes the old scan-out nets in the order of the chains. Two runs of the floorplan stage from
-closure_01's synthesis database then gave byte-identical databases. The change alters the
+closure_01's synthesis database then gave byte-identical databases, and so did two runs of the
+first global placement step, which stitches the chains, from that floorplan (8 threads each). The change alters the
 floorplan database's member order against closure_01's, so the next full run rebuilds the layout
 from the floorplan; signoff_03 and signoff_04 judged closure_01's layout.

@@ -27,10 +27,15 @@ The block is **not signed off**. The last full sign-off is run
 
 All of them lie below the tone-ingest input clock gate. The tree stage keeps that gate whole
 because its enable comes from `tone_valid`; placement spread its 82 registers over 265 µm and put
-its enable's logic 250 µm from the port, so the gate's subtree is deep and its leaves long. Three
-fixes were tried at the tree stage and at placement on closure_01's databases and rejected (run
-record signoff_03, "Tree stage fix: attempts"); the miss stays in
-[signoff/pending](signoff/pending), and a layout with a fix needs a new full run.
+its enable's logic 250 µm from the port, so the gate's subtree is deep and its leaves long. Of
+five fixes tried on closure_01's databases (run record signoff_03, "Tree stage fix: attempts"),
+four were rejected. The fifth is now in the flow: before the tree, `flow/ingest_move.tcl` gathers
+the gate's registers beside it, and a late gate whose enable comes from a port is clocked from
+higher up the tree. Judged on closure_01's placement, the tree stage reads +30.6 ps setup (was
++3.3), no clock pin over 60 ps of slew at SS (was 59) and the tone-ingest registers within 44.9 ps
+of the mean arrival (was 140.4), and global route +31.6 ps with no overflow, all with placement
+parasitics. That last figure leaves no margin to the 45.2 ps limit, and no full run has judged the
+fix, so the miss stays in [signoff/pending](signoff/pending).
 
 Every class that run signoff_02 missed now passes in `signoff`: setup +20.8 ps at SS (was
 -27.2), hold +9.2 ps at FF (was -0.5), no slew over 0.32 ns (was 167 pins), IR drop 0.93% and
@@ -54,7 +59,8 @@ stand-alone constraints and the views committed from the judged layout, which `s
 `rebuilt` check holds equal; power reports of the three workloads; integration notes.
 
 Open:
-- The clock tree below the tone-ingest input gate (above), in `signoff/pending`.
+- The clock tree below the tone-ingest input gate (above), in `signoff/pending`, until a full run
+  with the fix in the flow judges it.
 - Router memory: detailed routing peaks at the machine's 47 GB and needs about 20 GB of swap, so
   `make signoff` from an empty build folder needs a swap file on this 48 GB machine. Limiting the
   allocator's arenas made pin access ten times slower and was not pursued.
