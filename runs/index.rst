@@ -27,6 +27,8 @@ signoff_03_   27e5e0b     tree, trial B   -72.3            not read         +15.
 signoff_03_   27e5e0b     sign-off (04)   +20.8            0                +9.2       0         0        21,337
 signoff_03_   27e5e0b     tree, trial E   +30.6            not read         +15.0      not run   not run  not read
 signoff_03_   27e5e0b     GRT, trial E    +31.6            0                +14.0      0         not run  27,892
+closure_02_   27e5e0b     clock tree      +30.9            0                +15.0      not run   not run  not read
+closure_02_   27e5e0b     global route    +31.4            0                +11.3      0         not run  27,930
 ============  ==========  ==============  ===============  ===============  =========  ========  =======  =========
 
 .. _place_01: place_01.rst
@@ -52,13 +54,15 @@ the flow's own last report of that stage is not written, and its area includes t
 
 .. _closure_01: closure_01.rst
 .. _signoff_03: signoff_03.rst
+.. _closure_02: closure_02.rst
 
 Runs signoff_03 and signoff_04 (row "sign-off (04)") judged the layout of run closure_01, the
 second on its ECO variant; both are recorded in signoff_03_. The "tree, trial B" row is the tree
 stage of a trial on closure_01's placement that clocks the tone-ingest input gate earlier; it was
 rejected. The "trial E" rows gather that gate's registers beside it before the tree, on the same
 placement; that change is in the flow, and its global-route row re-times the database with
-placement parasitics, area with taps.
+placement parasitics, area with taps. Run closure_02 is the current flow's front end from an
+empty build folder, and its global-route row is read the same way.
 
 RTL freeze
 ==========

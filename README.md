@@ -34,8 +34,12 @@ the gate's registers beside it, and a late gate whose enable comes from a port i
 higher up the tree. Judged on closure_01's placement, the tree stage reads +30.6 ps setup (was
 +3.3), no clock pin over 60 ps of slew at SS (was 59) and the tone-ingest registers within 44.9 ps
 of the mean arrival (was 140.4), and global route +31.6 ps with no overflow, all with placement
-parasitics. That last figure leaves no margin to the 45.2 ps limit, and no full run has judged the
-fix, so the miss stays in [signoff/pending](signoff/pending).
+parasitics. Run [closure_02](runs/closure_02.rst) then took the current flow from an empty
+build folder through global route in 60 minutes: tree stage +30.9 ps setup and +15.0 ps hold,
+tone-ingest registers within 42.6 ps of the mean, no clock pin over 60 ps at SS; global route
+0 overflow, +31.4 ps and +11.3 ps. The offset leaves 2.6 ps to the 45.2 ps limit at that
+estimate, and no full run has judged the fix, so the miss stays in
+[signoff/pending](signoff/pending).
 
 Every class that run signoff_02 missed now passes in `signoff`: setup +20.8 ps at SS (was
 -27.2), hold +9.2 ps at FF (was -0.5), no slew over 0.32 ns (was 167 pins), IR drop 0.93% and
@@ -48,7 +52,7 @@ stage, run again from the seeded placement, gave a byte-identical database. A bu
 empty folder does not repeat closure_01's layout bit for bit: two of the flow's sorts ordered
 objects by address. They are fixed since (floorplan stage repeats byte for byte), so the next
 full run starts from the floorplan. No `make signoff` from an empty build folder has run with the
-current flow.
+current flow; run closure_02 took it from an empty folder through global route.
 
 Closed: specification, interface and review documents; bit-exact model and cases; full RTL at 16
 lanes, frozen at `22fe069` with the one recorded change since; the self-checking bench with mutants
@@ -66,6 +70,7 @@ Open:
   allocator's arenas made pin access ten times slower and was not pursued.
 - The ECO stage cannot reroute nets on this machine: a repair that changes nets needs more memory
   for detailed routing than the machine has, so only Vt swaps are made.
+- Detailed routing, sign-off and the own checks of run closure_02's layout.
 - Release 1.0 (a run from an empty build folder, `make handoff`, `signoff run --release`).
 
 ## Targets and measured results
