@@ -11,9 +11,9 @@ fix: attempts", E). Detailed routing, sign-off and the own checks did not run in
 ==============  ===========  ===============================================================
 Stage           Time (min)   Result
 ==============  ===========  ===============================================================
-Synthesis       6.9          135,298 cells after the floorplan's scan swap
-Floorplan       0.6          two bus fences; floorplan repeats byte for byte (signoff_03)
-Placement       14.9         no failures
+Synthesis       7.0          netlist byte-identical to closure_01's
+Floorplan       0.6          (first step; the floorplan repeats byte for byte, signoff_03)
+Placement       20.5         global placement 14.9 minutes, no failures
 Clock tree      10.7         +30.9 ps setup, +15.0 ps hold, 2,464 hold buffers (flow's view)
 Global route    16.3         0 overflow, 28.39% of the derated resources, 0 antenna nets
 ==============  ===========  ===============================================================
