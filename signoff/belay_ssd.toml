@@ -84,6 +84,10 @@ reason = "scan flops are swapped in and the chains stitched after global placeme
 
 [power]
 workload = "test=workload"
+# Activity is averaged over the workload's busy window, from the configuration write to the last result
+# word, which the bench prints as FIGURE lines; the own power check uses the same window.
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 # Flip-chip bumps at 50 um in a checkerboard, each with a 16 um pad that feeds every M9 strap of its net
 # under it. Written by flow/bump_sources.tcl from the floorplan database of the adopted outline.
 sources.VDD = [["M9", 22.080, 26.490], ["M9", 22.080, 29.690], ["M9", 22.080, 32.890], ["M9", 22.080, 36.090], ["M9", 22.080, 39.290], ["M9", 14.080, 26.490], ["M9", 14.080, 29.690], ["M9", 14.080, 32.890], ["M9", 14.080, 36.090], ["M9", 14.080, 39.290], ["M9", 22.080, 126.490], ["M9", 22.080, 129.690], ["M9", 22.080, 132.890], ["M9", 22.080, 136.090], ["M9", 22.080, 139.290], ["M9", 14.080, 126.490], ["M9", 14.080, 129.690], ["M9", 14.080, 132.890], ["M9", 14.080, 136.090], ["M9", 14.080, 139.290], ["M9", 70.080, 76.490], ["M9", 70.080, 79.690], ["M9", 70.080, 82.890], ["M9", 70.080, 86.090], ["M9", 70.080, 89.290], ["M9", 62.080, 76.490], ["M9", 62.080, 79.690], ["M9", 62.080, 82.890], ["M9", 62.080, 86.090], ["M9", 62.080, 89.290], ["M9", 118.080, 26.490], ["M9", 118.080, 29.690], ["M9", 118.080, 32.890], ["M9", 118.080, 36.090], ["M9", 118.080, 39.290], ["M9", 110.080, 26.490], ["M9", 110.080, 29.690], ["M9", 110.080, 32.890], ["M9", 110.080, 36.090], ["M9", 110.080, 39.290], ["M9", 118.080, 126.490], ["M9", 118.080, 129.690], ["M9", 118.080, 132.890], ["M9", 118.080, 136.090], ["M9", 118.080, 139.290], ["M9", 110.080, 126.490], ["M9", 110.080, 129.690], ["M9", 110.080, 132.890], ["M9", 110.080, 136.090], ["M9", 110.080, 139.290], ["M9", 166.080, 76.490], ["M9", 166.080, 79.690], ["M9", 166.080, 82.890], ["M9", 166.080, 86.090], ["M9", 166.080, 89.290], ["M9", 158.080, 76.490], ["M9", 158.080, 79.690], ["M9", 158.080, 82.890], ["M9", 158.080, 86.090], ["M9", 158.080, 89.290], ["M9", 222.080, 26.490], ["M9", 222.080, 29.690], ["M9", 222.080, 32.890], ["M9", 222.080, 36.090], ["M9", 222.080, 39.290], ["M9", 214.080, 26.490], ["M9", 214.080, 29.690], ["M9", 214.080, 32.890], ["M9", 214.080, 36.090], ["M9", 214.080, 39.290], ["M9", 222.080, 126.490], ["M9", 222.080, 129.690], ["M9", 222.080, 132.890], ["M9", 222.080, 136.090], ["M9", 222.080, 139.290], ["M9", 214.080, 126.490], ["M9", 214.080, 129.690], ["M9", 214.080, 132.890], ["M9", 214.080, 136.090], ["M9", 214.080, 139.290], ["M9", 270.080, 76.490], ["M9", 270.080, 79.690], ["M9", 270.080, 82.890], ["M9", 270.080, 86.090], ["M9", 270.080, 89.290], ["M9", 262.080, 76.490], ["M9", 262.080, 79.690], ["M9", 262.080, 82.890], ["M9", 262.080, 86.090], ["M9", 262.080, 89.290], ["M9", 318.080, 26.490], ["M9", 318.080, 29.690], ["M9", 318.080, 32.890], ["M9", 318.080, 36.090], ["M9", 318.080, 39.290], ["M9", 310.080, 26.490], ["M9", 310.080, 29.690], ["M9", 310.080, 32.890], ["M9", 310.080, 36.090], ["M9", 310.080, 39.290], ["M9", 318.080, 126.490], ["M9", 318.080, 129.690], ["M9", 318.080, 132.890], ["M9", 318.080, 136.090], ["M9", 318.080, 139.290], ["M9", 310.080, 126.490], ["M9", 310.080, 129.690], ["M9", 310.080, 132.890], ["M9", 310.080, 136.090], ["M9", 310.080, 139.290]]
