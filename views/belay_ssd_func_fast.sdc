@@ -3,10 +3,10 @@
 
 # Clock arrivals, in ps, at the register nearest the mean arrival of the clock's registers
 # Measured at this corner with the extracted parasitics and the derates below, early and late.
-set early(clk) 220.7
-set late(clk) 252.8
-set early(pclk) 91.4
-set late(pclk) 104.4
+set early(clk) 225.3
+set late(clk) 257.0
+set early(pclk) 91.3
+set late(pclk) 104.2
 
 # Clocks
 create_clock -name clk -period 904.2 [get_ports clk]

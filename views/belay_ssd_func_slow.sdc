@@ -3,10 +3,10 @@
 
 # Clock arrivals, in ps, at the register nearest the mean arrival of the clock's registers
 # Measured at this corner with the extracted parasitics and the derates below, early and late.
-set early(clk) 372.1
-set late(clk) 428.4
-set early(pclk) 155.1
-set late(pclk) 178.4
+set early(clk) 378.8
+set late(clk) 435.8
+set early(pclk) 156.1
+set late(pclk) 179.4
 
 # Clocks
 create_clock -name clk -period 904.2 [get_ports clk]
