@@ -93,14 +93,86 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 log_cmd global_route -start_incremental
 
-# Repair setup by Vt swaps first. The L, R and SL flavours of a cell share its footprint and pin shapes, so
-# a swap leaves every wire as it is.
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_pin_swap \
-  -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -max_passes 20
+# Speed up by one flavour (R, L, SL) the driver of each pin whose slew at any corner lies within
+# ECO_SLEW_VT_MARGIN percent of its limit. A faster flavour drives a sharper edge into the same wire.
+# The hold passes below leave these drivers alone.
+if {![env_var_exists_and_non_empty ECO_SLEW_VT_MARGIN]} {
+  set ::env(ECO_SLEW_VT_MARGIN) 5
+}
+set rejected [dict create]
+set slew_sped 0
+sta::redirect_string_begin
+report_check_types -max_slew -max_count 10000
+set report [sta::redirect_string_end]
+foreach line [split $report \n] {
+  if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line - pin_name limit slew]} {
+    continue
+  }
+  if {$limit <= 0 || $slew <= $limit * (1 - $::env(ECO_SLEW_VT_MARGIN) / 100.0)} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $rejected [$inst getName]]
+        || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] - base flavour]} {
+      continue
+    }
+    set faster [[ord::get_db] findMaster $base[dict get {R L L SL} $flavour]]
+    if {$faster ne "NULL"} {
+      $inst swapMaster $faster
+      dict set rejected [$inst getName] 1
+      incr slew_sped
+    }
+  }
+}
+puts "eco: slew pass sped up $slew_sped drivers"
+
+# Repair setup by Vt swaps: on each path within ECO_SETUP_MARGIN at the slow corner, every combinational
+# cell of R or L flavour becomes one flavour faster. The swaps are made directly: repair_timing had the
+# global router route the resized cells' nets again, which cleared their wires (in run release_01 the five
+# nets of the one cell that it swapped were left without wiring), and the nets keep their extracted
+# parasitics this way.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set sped 0
+  # find_timing_paths takes the slack in the session's time unit, ps
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 10000 \
+                      -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || ![$pin is_driver]} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]
+          || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] - base flavour]} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster $base[dict get {R L L SL} $flavour]]
+      if {$faster ne "NULL"} {
+        $inst swapMaster $faster
+        dict set rejected [$inst getName] 1
+        incr sped
+      }
+    }
+  }
+  puts "eco: setup pass $pass sped up $sped cells"
+  if {$sped == 0} {
+    break
+  }
+}
 
 # Slow the cells on fast-corner hold misses down by one flavour (SL, L, R) where setup keeps its margin
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
-set rejected [dict create]
 for {set pass 1} {$pass <= 2} {incr pass} {
   set slowed 0
   foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 10000 \
@@ -208,6 +280,15 @@ puts "eco: [llength $changed] nets changed"
 # Keep the routed wiring as it is when the repair changed no net
 if {![llength $changed]} {
   puts "eco: nothing to route again"
+  set open {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open]} {
+    error "eco: [llength $open] nets have no wiring, though no net changed: [lrange $open 0 9]"
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
