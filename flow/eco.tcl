@@ -149,7 +149,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 10000 \
                       -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
     foreach pin [[$path_end path] pins] {
-      if {[$pin is_top_level_port] || ![$pin is_driver]} {
+      # The path's pins include its clock network, which stays as the tree stage built it
+      if {[$pin is_top_level_port] || ![$pin is_driver] || [sta::is_clock $pin]} {
         continue
       }
       set inst [[sta::sta_to_db_pin $pin] getInst]
