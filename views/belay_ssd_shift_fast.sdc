@@ -3,8 +3,8 @@
 
 # Clock arrivals, in ps, at the register nearest the mean arrival of the clock's registers
 # Measured at this corner with the extracted parasitics and the derates below, early and late.
-set early(clk) 225.3
-set late(clk) 257.0
+set early(clk) 225.0
+set late(clk) 257.3
 set early(pclk) 91.3
 set late(pclk) 104.2
 

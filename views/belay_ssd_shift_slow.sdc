@@ -3,8 +3,8 @@
 
 # Clock arrivals, in ps, at the register nearest the mean arrival of the clock's registers
 # Measured at this corner with the extracted parasitics and the derates below, early and late.
-set early(clk) 378.8
-set late(clk) 435.8
+set early(clk) 379.1
+set late(clk) 435.5
 set early(pclk) 156.1
 set late(pclk) 179.4
 
