@@ -6,11 +6,12 @@ Belay-SSD is delivered as one flat hard block, ``belay_ssd``, of 329.40 µm by 1
 SRAM macros inside. It sits in the slot between the FFT engine to the west and the PDSCH
 estimator to the east, and it carries the FFT engine's symbol bus between them. The ports and
 their behavior are specified in *Belay-SSD interface*, and this note gives what you must provide
-around the block and what you get with it. Figures come from run signoff_04 unless another run
-is named. Run signoff_04 judged the layout of run closure_01, which runs signoff_03 and
-signoff_04 share, and the views in ``views/`` come from it.
+around the block and what you get with it. Figures come from run signoff_06 unless another run
+is named. Run signoff_06 judged the layout of run release_01 (its ECO variant), and the views in
+``views/`` come from it.
 
-The block is **not signed off**. Section "What is not signed off" lists the open misses.
+The block is **signed off**: run signoff_06 gives SIGNOFF PASS. Section "What is signed off"
+says what that covers and what it does not.
 
 
 Clocks
@@ -36,26 +37,25 @@ the insertion delay of each clock pin of the block.
 =====  ============  ============  ============
 Clock  SS (ps)       TT (ps)       FF (ps)
 =====  ============  ============  ============
-clk    400.2         296.2         236.8
-pclk   166.7         123.1         97.9
+clk    407.3         301.5         241.1
+pclk   169.4         124.9         99.5
 =====  ============  ============  ============
 
 The figures are the same in ``func`` and ``shift``. The clock tree of ``clk`` has a skew of
-118.0 ps over all its registers at SS. The registers on port paths lie closer to the mean, except
-those of the tone ingest's input stage, and the largest offset of a port register from it is:
+82.7 ps over all its registers at SS. The registers on port paths lie closer to the mean, and the
+largest offset of a port register from it is:
 
 =====  ==============  ============  ============  ============  ===============
 Clock  Port registers  SS (ps)       TT (ps)       FF (ps)       Limit (ps)
 =====  ==============  ============  ============  ============  ===============
-clk    887             98.1          83.5          76.4          45.2
-pclk   46              72.6          52.5          41.1          500
+clk    887             26.6          20.1          16.9          45.2
+pclk   46              73.5          53.3          42.0          500
 =====  ==============  ============  ============  ============  ===============
 
-The limit is 5% of the clock period. In ``clk``, 64 port registers at SS and 50 at TT and FF lie
-beyond it, all below the tone-ingest input clock gate (``tone_valid``, ``tone_data``): they are
-clocked up to 98 ps late, which gives the ingest ports' input paths that much more time and
-their hold that much less. This is a miss of the layout, listed in "What is not signed off". The Liberty models carry the clock network inside their
-arcs and take no source latency, so your tree adds its own.
+The limit is 5% of the clock period, and every port register lies within it at every corner.
+The tone-ingest input registers, which run signoff_04 clocked up to 98 ps after the mean, are
+gathered beside their clock gate before the tree is built. The Liberty models carry the clock
+network inside their arcs and take no source latency, so your tree adds its own.
 
 
 Resets
@@ -150,15 +150,16 @@ the typical corner (TT, 0.70 V, 25 °C), is:
 Workload        Total (mW)    Standard cells   SRAMs (mW)    Cells against full
                               (mW)                           load
 ==============  ============  ===============  ============  ====================
-Full load       93.9          65.9             28.0
-One antenna     71.1          43.1             28.0          65.4% (at most 70%)
-Idle            33.4          5.5              27.9          8.3% (at most 15%)
+Full load       94.0          66.0             28.0
+One antenna     71.2          43.2             28.0          65.4% (at most 70%)
+Idle            33.5          5.5              27.9          8.4% (at most 15%)
 ==============  ============  ===============  ============  ====================
 
 The SRAM clocks run on the free ``clk``, so each SRAM draws about 3.1 mW in every workload,
 idle included. ``make check-power`` writes these figures with the window of each workload
-(run signoff_04, on the ECO variant's final netlist and extraction). ``signoff``'s own power
-figure for full load is 92.55 mW, with 28.15 mW in the SRAMs.
+(run signoff_06, on the ECO variant's final netlist and extraction): full load from 233 to
+16,912 ns, one antenna to 10,416 ns and idle to 5,726 ns, with every pin annotated. ``signoff``'s
+own power figure for full load, over the same window, is 94.07 mW, with 28.15 mW in the SRAMs.
 
 Supply feed
 -----------
@@ -171,9 +172,8 @@ wide with one VDD and one VSS strap in each 8.0 µm, so each pad lands on two st
 net. The IR drop figure holds for this feed only, and a pad that misses its straps, a sparser
 array or a smaller pad raises the drop.
 
-At the full-load workload the block draws 92.55 mW in run signoff_04's sign-off figure, or
-132 mA on each rail at 0.7 V, and ``signoff`` reads a static drop of 0.93% on VDD (6.5 mV) and
-0.91% on VSS (6.4 mV) with this feed. Most of the current enters near the tone banks in the
+At the full-load workload the block draws 94.07 mW in run signoff_06's sign-off figure, or
+134 mA on each rail at 0.7 V, and ``signoff`` reads a static drop of 0.93% on VDD (6.5 mV) and 0.90% on VSS (6.3 mV) with this feed. Most of the current enters near the tone banks in the
 north-west. The project's own estimate (``scripts/estimate_ir.tcl``) put the busiest bumps at
 about 33 mA (VDD at (64.70, 82.89) µm) and 38 mA (VSS at (64.70, 132.89) µm), and the quietest at
 3 to 5 mA, on signoff_02's placement at the 120.6 mW that signoff_02 then read; the current run's
@@ -188,7 +188,7 @@ and ordered along the clock tree. Chain n runs
 from ``scan_in[n]`` to ``scan_out[n]``. A chain does not mix ``clk`` and ``pclk`` flops and needs
 no lockup latch, and no chain ends on the first stage of a synchronizer.
 
-The lengths below are those of run signoff_04.
+The lengths below are those of run signoff_06.
 
 ==================  ========  ==============  ===================================
 Chains              Clock     Length (flops)  Ports
@@ -198,7 +198,7 @@ other 0 to 13       ``clk``   1,278           ``scan_in[n]``, ``scan_out[n]``
 15                  ``pclk``  71              ``scan_in[15]``, ``scan_out[15]``
 ==================  ========  ==============  ===================================
 
-The scan flops (19,246 in run signoff_04) have an inverted output only, and each flop's QN feeds the next one's SI,
+The scan flops (19,246 in run signoff_06) have an inverted output only, and each flop's QN feeds the next one's SI,
 so the data invert at every flop. A chain of odd length returns its input inverted at
 ``scan_out``. The flow writes the order of each chain to ``scan_chains.txt`` beside the final
 database.
@@ -271,30 +271,28 @@ hold slack of every port group within 0.1 ps of the committed ones, the path fro
 ``prdata`` included. The files keep the flow's ``SCAN_EN_FREE`` branches, which are inactive
 unless that variable is set.
 
-The views in ``views/`` were built from the final database of run signoff_03, and sign-off's
-``rebuilt`` check found them equal to a fresh ``make handoff`` on the ECO variant's final database
-in run signoff_04. They come from a layout that is not signed off.
+The views in ``views/`` were built from the ECO variant's final database of run release_01, and
+sign-off's ``rebuilt`` check in run signoff_06 holds them equal to the views that its own
+``make signoff`` wrote from that database.
 
 The SRAMs have a typical view only, with a 10% derate applied. Timing figures on paths through
 them, in the Liberty models and in the sign-off reports alike, are therefore estimates.
 
 
-What is not signed off
-======================
+What is signed off
+==================
 
-Run signoff_04's verdict is SIGNOFF OPEN: every check passes but ``clocks``, whose misses stand in
-the pending list of the sign-off configuration:
+Run signoff_06 (``make signoff`` at commit ``1d4e7e8`` on the ECO variant of run release_01's
+layout) gives SIGNOFF PASS: every check of the sign-off tool passes in both modes at SS, TT and
+FF, and every own check of ``make signoff`` passes, with the pending list empty. Worst figures:
+setup +21.5 ps at SS, hold +9.5 ps at FF, slew 0.295 ns (limit 0.32), clock slew 35.4 ps at TT
+(limit 60), port registers of ``clk`` within 26.6 ps of the mean (limit 45.2), IR drop 0.93%.
 
-=================================  ==========================================================
-Check                              Miss in run signoff_04
-=================================  ==========================================================
-Port skew of ``clk``               64 port registers at SS (worst 98.1 ps from the mean, at most
-                                   45.2 ps), 50 at TT and FF, all below the tone-ingest input
-                                   clock gate
-Clock slew at TT, at most 60 ps    51 clock pins (worst 130.95 ps), below the same gate
-=================================  ==========================================================
+Not covered by it:
 
-The registers below that gate take ``tone_data`` and are clocked late, which widens the ingest
-inputs' setup budget and narrows their hold inside the block (hold passes at every corner, worst
-+9.2 ps at FF over the whole block). Their fix goes to the tree stage and needs a new layout; the
-views here come from the layout with these misses.
+- DRC ran on a sample of 113 of the die's 561 windows of 10 µm, which the sign-off tool draws.
+- The SRAMs have a typical view only, with a 10% derate at every corner, so timing and power
+  through them are estimates.
+- The IR drop figure holds for the bump feed in section "Supply feed" only.
+- The release run of Release 1.0 (``signoff run --release``) has not run; *Belay-SSD release
+  notes* say what the release contains.

@@ -2,15 +2,16 @@
 Belay-SSD release notes
 ===========================
 
-.. |release_commit| replace:: ``(set when the release is tagged)``
+.. |release_commit| replace:: ``1d4e7e8``
 
 Release 1.0
 ===========
 
 Release 1.0 is commit |release_commit|. It hands over the Belay-SSD block, the SSS and PBCH-DMRS
 hypothesis detector of the cell searcher, as one flat ASAP7 hard block at 1105.92 MHz with nine
-256x64 SRAM macros. This draft describes the layout of run closure_01 as judged in run
-signoff_04, which is **not signed off**; the release run from an empty build folder has not run.
+256x64 SRAM macros. It describes the layout of run release_01 as judged in its sign-off
+signoff_06: **SIGNOFF PASS**, with every own check passing and the pending list
+empty.
 
 Contents
 --------
@@ -25,13 +26,14 @@ Testbench                          ``tb/``, twelve runs, with the full-load, one
 Reference model and cases          ``model/`` and ``tests/cases/``
 Constraints                        ``constraints/``, ``func`` and ``shift`` modes
 Layout flow                        ``flow/``, synthesis to GDS with the ECO stage
-Sign-off configuration             ``signoff/``, with the pending list of open misses
+Sign-off configuration             ``signoff/``, with an empty pending list
 Own checks                         ``scripts/``: floorplan, scan shift, clock gating, SLVT share,
                                    power ratios, operand isolation, four-state reset run
 Documents                          specification, interface, integration notes, design review
-Run records                        ``runs/``, up to runs signoff_03 and signoff_04
+Run records                        ``runs/``, up to run release_01 (sign-offs signoff_05 and
+                                   signoff_06)
 Hand-off views                     ``views/``: LEF, Liberty at SS and FF, stand-alone
-                                   constraints of both modes at SS and FF, from run signoff_03
+                                   constraints of both modes at SS and FF, from run release_01
 =================================  ============================================================
 
 GDS, netlist and SPEF are not kept in the repository. ``make handoff`` writes them, with the text
@@ -41,24 +43,24 @@ views, to ``build/handoff/`` from the final database, and *Belay-SSD integration
 Measured results
 ----------------
 
-The figures of run signoff_04 are given in the README's table of targets. The main ones are:
+The README's table of targets gives every figure of run signoff_06. The main ones are:
 
 ===================================  ===============================  =====================
-Target                               Run signoff_04                   Status
+Target                               Run signoff_06                   Status
 ===================================  ===============================  =====================
-Setup at SS, 904.2 ps                +20.8 ps                         met
-Hold at SS, TT and FF                +30.2, +18.4, +9.2 ps            met
-Slew at most 0.32 ns                 0 pins over (worst 0.307 ns)     met
-Clock slew at TT at most 60 ps       130.95 ps on 51 clock pins       open
-Port registers within 45.2 ps of     98.1 ps at SS, 64 registers      open
-the mean clock arrival
-Static IR drop at most 3% per rail   0.93% on VDD, 0.91% on VSS       met
+Setup at SS, 904.2 ps                +21.5 ps                         met
+Hold at SS, TT and FF                +33.4, +21.0, +9.5 ps            met
+Slew at most 0.32 ns                 0 pins over (worst 0.295 ns)     met
+Clock slew at TT at most 60 ps       35.4 ps                          met
+Port registers within 45.2 ps of     26.6 ps at SS, 20.1 at TT,       met
+the mean clock arrival               16.9 at FF
+Static IR drop at most 3% per rail   0.93% on VDD, 0.90% on VSS       met
 Full-load occasion within 6,400      5,992 cycles                     met
 cycles
-Idle power at most 15%               8.34% of full-load cell power    met
-One-antenna power at most 70%        65.38% of full-load cell power   met
+Idle power at most 15%               8.37% of full-load cell power    met
+One-antenna power at most 70%        65.41% of full-load cell power   met
 Flops behind clock gates, 90%        99.01%                           met
-SLVT at most 32% of cells            11.52%                           met
+SLVT at most 32% of cells            11.50%                           met
 Routing, DRC, LVS                    clean (DRC on signoff's sample   met
                                      of 113 of 561 windows)
 ===================================  ===============================  =====================
@@ -66,16 +68,15 @@ Routing, DRC, LVS                    clean (DRC on signoff's sample   met
 Known limitations
 -----------------
 
-- The block is not signed off. ``signoff`` gives SIGNOFF OPEN on run signoff_04: the clock tree
-  below the tone-ingest input gate misses the clock slew limit at TT and the port-register skew
-  limit at every corner. The misses stand in the pending list with their figures. A fix (the
-  gate's registers gathered beside it before the tree) is in the flow and was judged at the tree
-  stage and global route, but no full run has built a layout with it.
-- The registers below that gate take ``tone_data`` up to 98 ps after the mean clock arrival at
-  SS, which the Liberty views carry; the ingest ports' hold inside the block passes.
-- A build from an empty folder does not repeat the judged layout bit for bit: the flow's
-  floorplan and scan stitch ordered objects by address until after these runs.
-- Detailed routing needs about 20 GB of swap on a 48 GB machine, and the ECO stage makes only
-  Vt swaps there, since a repair of nets needs more memory for detailed routing.
+- The block is signed off (SIGNOFF PASS in run signoff_06), with the coverage stated in
+  *Belay-SSD integration notes*, section "What is signed off".
+- The layout was built in two steps: run closure_02 took an empty build folder through global
+  route, and run release_01 continued from its stage results in the same folder with no flow
+  input changed. ``make signoff`` did not itself start from an empty build folder, and the
+  release run (``signoff run --release`` after ``make signoff`` and ``make handoff``) did not run.
+- Detailed routing needs about 22 GB of swap on a 48 GB machine (peak 47.7 GB resident), and the
+  ECO stage makes only Vt swaps there, since a repair of nets needs more memory for detailed
+  routing.
 - The SRAMs have a typical view only, with a 10% derate at every corner, so timing through them
   is an estimate. Their power is what their Liberty view states, about 3.1 mW each at full load.
+- ``signoff`` runs DRC on a sample of 113 of the die's 561 windows.

@@ -29,6 +29,9 @@ signoff_03_   27e5e0b     tree, trial E   +30.6            not read         +15.
 signoff_03_   27e5e0b     GRT, trial E    +31.6            0                +14.0      0         not run  27,892
 closure_02_   27e5e0b     clock tree      +30.9            0                +15.0      not run   not run  not read
 closure_02_   27e5e0b     global route    +31.4            0                +11.3      0         not run  27,930
+release_01_   27e5e0b     detailed route  not read         not read         not read   0         0        not read
+release_01_   27e5e0b     sign-off (05)   +18.6            0                +9.5       0         0        21,427
+release_01_   27e5e0b     sign-off (06)   +21.5            0                +9.5       0         0        21,427
 ============  ==========  ==============  ===============  ===============  =========  ========  =======  =========
 
 .. _place_01: place_01.rst
@@ -55,6 +58,7 @@ the flow's own last report of that stage is not written, and its area includes t
 .. _closure_01: closure_01.rst
 .. _signoff_03: signoff_03.rst
 .. _closure_02: closure_02.rst
+.. _release_01: release_01.rst
 
 Runs signoff_03 and signoff_04 (row "sign-off (04)") judged the layout of run closure_01, the
 second on its ECO variant; both are recorded in signoff_03_. The "tree, trial B" row is the tree
@@ -63,6 +67,10 @@ rejected. The "trial E" rows gather that gate's registers beside it before the t
 placement; that change is in the flow, and its global-route row re-times the database with
 placement parasitics, area with taps. Run closure_02 is the current flow's front end from an
 empty build folder, and its global-route row is read the same way.
+Run release_01 routed closure_02's layout and signed it off twice: signoff_05 on the first ECO
+stage's result, which had left five nets without wiring and two pins over the slew limit (SIGNOFF
+FAIL), and signoff_06 on the fixed ECO stage's result. Its detailed-route row gives the router's
+own count of violations.
 
 RTL freeze
 ==========

@@ -7,98 +7,76 @@ PBCH-DMRS hypotheses and writes smoothed channel estimates and two phasors. It a
 FFT engine's 256-bit symbol bus through two register stages. The block is hardened flat on ASAP7
 with OpenROAD-flow-scripts at 1105.92 MHz, with nine 256x64 SRAM macros.
 
-![Final layout of runs signoff_03 and signoff_04](runs/signoff_03_final.png)
+![Final layout of run release_01, as judged in sign-off signoff_06](runs/release_01_final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, formats and
 registers in [doc/interface.rst](doc/interface.rst), the integration notes in
-[doc/integration.rst](doc/integration.rst) and the review of the plan in
+[doc/integration.rst](doc/integration.rst), the release notes in
+[doc/release_notes.rst](doc/release_notes.rst) and the review of the plan in
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/index.rst).
 
 ## Status
 
-The block is **not signed off**. The last full sign-off is run
-[signoff_04](runs/signoff_03.rst) at commit `4815e96`, on the layout of run
-[closure_01](runs/closure_01.rst) (RTL of `27e5e0b`): `make signoff` passed every step and
-`signoff` gave **SIGNOFF OPEN**, with 29 checks passing and one open, `clocks`:
+The block is **signed off**. Run [release_01](runs/release_01.rst) ran `make signoff
+SIGNOFF_RECORD=--record THREADS=12` in a clean clone of this repository (started at `95b0cfd`;
+the commit `1d4e7e8`, which changes only the committed views, was pulled during its ECO stage, so
+its hand-off and sign-off steps ran at `1d4e7e8`), and its sign-off, signoff_06, gives
+**SIGNOFF PASS**: 30 checks pass and none fails (frozen, antenna, levels and record are not applicable). Every own check of `make signoff` passed, and the pending list is
+empty.
 
-- Port skew of `clk`: 64 port registers at SS lie up to 98.1 ps from the mean clock arrival (at
-  most 45.2 ps), and 50 at TT and FF.
-- Clock slew at TT: 51 clock pins over 60 ps (worst 130.95 ps).
-
-All of them lie below the tone-ingest input clock gate. The tree stage keeps that gate whole
-because its enable comes from `tone_valid`; placement spread its 82 registers over 265 µm and put
-its enable's logic 250 µm from the port, so the gate's subtree is deep and its leaves long. Of
-five fixes tried on closure_01's databases (run record signoff_03, "Tree stage fix: attempts"),
-four were rejected. The fifth is now in the flow: before the tree, `flow/ingest_move.tcl` gathers
-the gate's registers beside it, and a late gate whose enable comes from a port is clocked from
-higher up the tree. Judged on closure_01's placement, the tree stage reads +30.6 ps setup (was
-+3.3), no clock pin over 60 ps of slew at SS (was 59) and the tone-ingest registers within 44.9 ps
-of the mean arrival (was 140.4), and global route +31.6 ps with no overflow, all with placement
-parasitics. Run [closure_02](runs/closure_02.rst) then took the current flow from an empty
-build folder through global route in 60 minutes: tree stage +30.9 ps setup and +15.0 ps hold,
-tone-ingest registers within 42.6 ps of the mean, no clock pin over 60 ps at SS; global route
-0 overflow, +31.4 ps and +11.3 ps. The offset leaves 2.6 ps to the 45.2 ps limit at that
-estimate, and no full run has judged the fix, so the miss stays in
-[signoff/pending](signoff/pending).
-
-Every class that run signoff_02 missed now passes in `signoff`: setup +20.8 ps at SS (was
--27.2), hold +9.2 ps at FF (was -0.5), no slew over 0.32 ns (was 167 pins), IR drop 0.93% and
-0.91% (was 7.58% and 7.66%), and the RTL check. Run signoff_03, the same layout at `057b1ab`
-before the views and pending rows were renewed, had the same figures.
-
-How the runs were built: the build folder of a clean clone was seeded with closure_01's stage
-results, whose inputs have the same content at the run's commit, and make kept them; the tree
-stage, run again from the seeded placement, gave a byte-identical database. A build from an
-empty folder does not repeat closure_01's layout bit for bit: two of the flow's sorts ordered
-objects by address. They are fixed since (floorplan stage repeats byte for byte), so the next
-full run starts from the floorplan. No `make signoff` from an empty build folder has run with the
-current flow; run closure_02 took it from an empty folder through global route.
+The layout is the current flow's: run closure_02 took an empty build folder through global route,
+and release_01 continued from its stage results with no flow input changed, through detailed
+route (2 h 22 min on 12 threads, 0 violations), the ECO stage, the views and the checks. Its first
+sign-off, signoff_05, passed `clocks`, which runs signoff_03 and signoff_04 had missed below the
+tone-ingest input gate, and failed on two faults of the ECO stage: its Vt swap through
+`repair_timing` left one cell's five nets without wiring, and two pins stayed 2.5 and 11.7 ps over
+the slew limit at SS. The ECO stage now makes its swaps directly, speeds up the drivers of pins
+near the slew limit and stops if any net has lost its wiring; signoff_06 judged its result.
 
 Closed: specification, interface and review documents; bit-exact model and cases; full RTL at 16
 lanes, frozen at `22fe069` with the one recorded change since; the self-checking bench with mutants
-and coverage in CI; constraints for both modes; floorplan, power grid (IR drop 0.93%), scan, routing
-on M2 to M7, GDS, DRC and LVS; setup, hold and slew at every corner; `make signoff` to its end with
-every own check passing; the ECO stage (a Vt-only round on this machine); `make handoff` with
-stand-alone constraints and the views committed from the judged layout, which `signoff`'s
-`rebuilt` check holds equal; power reports of the three workloads; integration notes.
+and coverage in CI; constraints for both modes; floorplan, power grid, scan, routing on M2 to M7,
+GDS, DRC and LVS; setup, hold, slew and the clock tree at every corner; `make signoff` with every
+own check passing; `make handoff` with stand-alone constraints and the views committed from the
+signed-off layout, which `signoff`'s `rebuilt` check holds equal; power reports of the three
+workloads, with `signoff`'s power and the own check's in agreement (0.1%) since both count the
+workload's window; integration notes.
 
 Open:
-- The clock tree below the tone-ingest input gate (above), in `signoff/pending`, until a full run
-  with the fix in the flow judges it.
-- Router memory: detailed routing peaks at the machine's 47 GB and needs about 20 GB of swap, so
-  `make signoff` from an empty build folder needs a swap file on this 48 GB machine. Limiting the
-  allocator's arenas made pin access ten times slower and was not pursued.
-- The ECO stage cannot reroute nets on this machine: a repair that changes nets needs more memory
-  for detailed routing than the machine has, so only Vt swaps are made.
-- Detailed routing, sign-off and the own checks of run closure_02's layout.
-- Release 1.0 (a run from an empty build folder, `make handoff`, `signoff run --release`).
+- The release run of Release 1.0 (`make signoff` from an empty build folder, `make handoff`, then
+  `signoff run signoff/belay_ssd.toml -D variant=eco --release`) has not run. `signoff` refuses
+  `--release` together with `--record`, so it is a run of its own after the recorded one; the
+  release notes describe the signed-off layout of run release_01.
+- Router memory: detailed routing peaks at the machine's 47.7 GB and used up to 21.8 GB of swap,
+  so `make signoff` from an empty build folder needs a swap file on this 48 GB machine.
+- The ECO stage cannot reroute nets on this machine (memory), so it makes Vt swaps only.
+- `signoff` runs DRC on a sample of 113 of the die's 561 windows.
 
 ## Targets and measured results
 
-Figures come from run [signoff_04](runs/signoff_03.rst) (commit `4815e96`, layout of run
-closure_01 with the ECO's two Vt swaps) unless the last column names another source. Bench,
-mutant and coverage figures come from that run's `signoff`; [bench_02](runs/bench_02.rst) explains
-the mutant survivors.
+Figures come from run [release_01](runs/release_01.rst), sign-off signoff_06 (`make signoff` at
+commit `1d4e7e8` on the ECO variant of release_01's layout), unless the last column names
+another source. [bench_02](runs/bench_02.rst) explains the mutant survivors.
 
 | Target (specification) | Measured | Where |
 |---|---|---|
-| Core clock 1105.92 MHz (904.2 ps), setup at SS with 5% OCV and 27 ps uncertainty | +20.8 ps in `func` at SS (+163.3 ps at TT, +217.2 ps at FF); `shift` +1,403 ps | `signoff`, slack (pass) |
-| Hold at SS, TT and FF, 8 ps uncertainty | +30.2, +18.4 and +9.2 ps in both modes | `signoff`, slack (pass) |
-| Slew at most 0.32 ns | 0 pins over at SS, TT and FF (worst 0.307 ns at FF) | `signoff`, electrical (pass) |
-| Clock tree: clock slew at TT at most 60 ps, port registers within 5% of the period from the mean | 51 clock pins over (worst 130.95 ps); 64 port registers over at SS (worst 98.1 ps); skew 118.0 ps and latency 400.2 ps on `clk` at SS | `signoff`, clocks (open) |
-| Routing on M2 to M7 | 0 overflow; detailed route 0 violations after 8 passes (run closure_01); `routing`, `drc` (0 judged markers on the 113 of 561 windows that `signoff` drew; 111,125 markers in 18 rules that stock blocks break too are not judged) and `lvs` pass | `signoff` |
-| Static IR drop at most 3% per rail | 0.93% on VDD (6.5 mV) and 0.91% on VSS (6.4 mV) | `signoff`, ir (pass) |
+| Core clock 1105.92 MHz (904.2 ps), setup at SS with 5% OCV and 27 ps uncertainty | +21.5 ps in `func` at SS (+157.9 ps at TT, +211.8 ps at FF); `shift` +1,413.7 ps | `signoff`, slack (pass) |
+| Hold at SS, TT and FF, 8 ps uncertainty | +33.4, +21.0 and +9.5 ps in both modes | `signoff`, slack (pass) |
+| Slew at most 0.32 ns | 0 pins over at SS, TT and FF (worst 0.295 ns at SS) | `signoff`, electrical (pass) |
+| Clock tree: clock slew at TT at most 60 ps, port registers within 5% of the period (45.2 ps) from the mean | worst clock-pin slew 35.4 ps at TT; port registers of `clk` within 26.6, 20.1 and 16.9 ps at SS, TT and FF; skew 82.7 ps and latency 407.3 ps on `clk` at SS | `signoff`, clocks (pass) |
+| Routing on M2 to M7 | 0 overflow; detailed route 0 violations after 5 passes; `routing` (no open, short or rule violation), `drc` (0 judged markers on the 113 of 561 windows that `signoff` drew; 112,656 markers in 17 rules that stock blocks break too are not judged) and `lvs` pass | `signoff` |
+| Static IR drop at most 3% per rail | 0.93% on VDD (6.5 mV) and 0.90% on VSS (6.3 mV) | `signoff`, ir (pass) |
 | Full-load occasion within 6,400 cycles | 5,992 cycles (`FIGURE occasion_cycles`) | bench `test=workload` |
-| About 48,000 placed cells (plan) | 134,864 synthesized, 145,179 placed; planned size corrected (specification, "Size") | `signoff`, size |
-| 53% utilization, 2:1 core | 52.0% of a 327.24 x 163.62 um core; die 54,608 um2, at most 54,700 | `signoff`, goals; `make floorplan-check` |
+| About 48,000 placed cells (plan) | 134,864 synthesized, 145,470 placed; planned size corrected (specification, "Size") | `signoff`, size |
+| 53% utilization, 2:1 core | 52.2% of a 327.24 x 163.62 um core; die 54,608 um2, at most 54,700 | `signoff`, goals; `make floorplan-check` |
 | Nine 256x64 SRAMs, at least 6,320 um2 of macros | 6,320.2 um2, R0 and MY only | `make floorplan-check` |
 | Pin sides, bus band, signal layers M2 to M7, supply pins on M9 | all pass on the final database | `make floorplan-check` |
 | Full scan, 16 chains | 16 chains (15 of 1,278 or 1,279 flops on clk, 1 of 71 on pclk); every chain shifts through its length in the final netlist | `make floorplan-check`, `make check-scan` |
 | At least 90% of flops behind clock gates | 99.01% | `make check-gating` |
-| SLVT at most 32% of cells | 11.52% of 145,179 cells | `make check-vt` |
+| SLVT at most 32% of cells | 11.50% of 145,470 cells | `make check-vt` |
 | Disabled antenna's datapath does not toggle | 0 toggles of antenna-1 signals (RTL activity) | `make isolation` |
 | No control output unknown after reset | pass (Icarus, four-state, RTL, first jobs with antenna 1 off) | `make check-xprop` |
-| Idle at most 15%, one antenna at most 70% of full-load cell power | 8.34% idle and 65.38% one antenna, final netlist, extracted parasitics, typical corner (93.9 mW full load, 28.0 mW of it in SRAMs) | `make check-power` |
+| Idle at most 15%, one antenna at most 70% of full-load cell power | 8.37% idle and 65.41% one antenna, final netlist, extracted parasitics, typical corner (94.0 mW full load, 28.0 mW of it in SRAMs; `signoff` reads 94.07 mW over the same window) | `make check-power` |
 | Port budgets, exceptions, constraints | `sdc`, `constrained` and `exceptions` pass in both modes | `signoff` |
 | Hand-off views equal a fresh build | `rebuilt` pass (LEF, Liberty at SS and FF, stand-alone constraints of both modes) | `signoff` |
 | Bench, mutants, coverage | bench runs pass on RTL and on both netlists; mutants 29 of 30 and 17 of 20; 98.9% of lines and 98.8% of branches | `signoff` |
