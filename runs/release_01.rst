@@ -26,8 +26,9 @@ Stage               Time (min)   Result
 ==================  ===========  ==============================================================
 Synthesis to        60           run closure_02 (synthesis 7.0, floorplan 0.6, placement 20.5,
 global route                     tree 10.7, global route 16.3)
-Detailed route      150          ``detailed_route`` 142 minutes; 0 violations after the 5th pass
-                                 (33,877 after the first); 26 h 10 min of CPU on 12 threads
+Detailed route      150          ``detailed_route`` 142 minutes; 33,877 violations after the
+                                 first pass, 61 after the fourth, 0 at the end; 26 h 10 min of
+                                 CPU on 12 threads
 Fill, final report  11           final report 7.5 minutes (the flow step: 161 minutes in all)
 and GDS
 ECO stage           13           Vt swaps only (below)

@@ -64,7 +64,7 @@ another source. [bench_02](runs/bench_02.rst) explains the mutant survivors.
 | Hold at SS, TT and FF, 8 ps uncertainty | +33.4, +21.0 and +9.5 ps in both modes | `signoff`, slack (pass) |
 | Slew at most 0.32 ns | 0 pins over at SS, TT and FF (worst 0.295 ns at SS) | `signoff`, electrical (pass) |
 | Clock tree: clock slew at TT at most 60 ps, port registers within 5% of the period (45.2 ps) from the mean | worst clock-pin slew 35.4 ps at TT; port registers of `clk` within 26.6, 20.1 and 16.9 ps at SS, TT and FF; skew 82.7 ps and latency 407.3 ps on `clk` at SS | `signoff`, clocks (pass) |
-| Routing on M2 to M7 | 0 overflow; detailed route 0 violations after 5 passes; `routing` (no open, short or rule violation), `drc` (0 judged markers on the 113 of 561 windows that `signoff` drew; 112,656 markers in 17 rules that stock blocks break too are not judged) and `lvs` pass | `signoff` |
+| Routing on M2 to M7 | 0 overflow; detailed route ends with 0 violations (33,877 after its first pass); `routing` (no open, short or rule violation), `drc` (0 judged markers on the 113 of 561 windows that `signoff` drew; 112,656 markers in 17 rules that stock blocks break too are not judged) and `lvs` pass | `signoff` |
 | Static IR drop at most 3% per rail | 0.93% on VDD (6.5 mV) and 0.90% on VSS (6.3 mV) | `signoff`, ir (pass) |
 | Full-load occasion within 6,400 cycles | 5,992 cycles (`FIGURE occasion_cycles`) | bench `test=workload` |
 | About 48,000 placed cells (plan) | 134,864 synthesized, 145,470 placed; planned size corrected (specification, "Size") | `signoff`, size |
