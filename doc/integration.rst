@@ -294,5 +294,6 @@ Not covered by it:
 - The SRAMs have a typical view only, with a 10% derate at every corner, so timing and power
   through them are estimates.
 - The IR drop figure holds for the bump feed in section "Supply feed" only.
-- The release run of Release 1.0 (``signoff run --release``) has not run; *Belay-SSD release
-  notes* say what the release contains.
+- The release run of Release 1.0 (``signoff run --release``) has not ended: run release_02
+  began it from an empty build folder and had not reached its sign-off step at the time of its
+  record. *Belay-SSD release notes* say what the release contains.

@@ -72,8 +72,10 @@ Known limitations
   *Belay-SSD integration notes*, section "What is signed off".
 - The layout was built in two steps: run closure_02 took an empty build folder through global
   route, and run release_01 continued from its stage results in the same folder with no flow
-  input changed. ``make signoff`` did not itself start from an empty build folder, and the
-  release run (``signoff run --release`` after ``make signoff`` and ``make handoff``) did not run.
+  input changed. ``make signoff`` did not itself start from an empty build folder. The release
+  run (``signoff run --release`` after ``make signoff`` and ``make handoff``) began as run
+  release_02 from an empty build folder and had not reached its sign-off step at the time of its
+  record.
 - Detailed routing needs about 22 GB of swap on a 48 GB machine (peak 47.7 GB resident), and the
   ECO stage makes only Vt swaps there, since a repair of nets needs more memory for detailed
   routing.

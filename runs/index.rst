@@ -32,6 +32,8 @@ closure_02_   27e5e0b     global route    +31.4            0                +11.
 release_01_   27e5e0b     detailed route  not read         not read         not read   0         0        not read
 release_01_   27e5e0b     sign-off (05)   +18.6            0                +9.5       0         0        21,427
 release_01_   27e5e0b     sign-off (06)   +21.5            0                +9.5       0         0        21,427
+release_02_   27e5e0b     clock tree      +30.9            0                +15.0      not run   not run  not read
+release_02_   27e5e0b     detailed route  not read         not read         not read   0         running  not read
 ============  ==========  ==============  ===============  ===============  =========  ========  =======  =========
 
 .. _place_01: place_01.rst
@@ -59,6 +61,7 @@ the flow's own last report of that stage is not written, and its area includes t
 .. _signoff_03: signoff_03.rst
 .. _closure_02: closure_02.rst
 .. _release_01: release_01.rst
+.. _release_02: release_02.rst
 
 Runs signoff_03 and signoff_04 (row "sign-off (04)") judged the layout of run closure_01, the
 second on its ECO variant; both are recorded in signoff_03_. The "tree, trial B" row is the tree
@@ -71,6 +74,8 @@ Run release_01 routed closure_02's layout and signed it off twice: signoff_05 on
 stage's result, which had left five nets without wiring and two pins over the slew limit (SIGNOFF
 FAIL), and signoff_06 on the fixed ECO stage's result. Its detailed-route row gives the router's
 own count of violations.
+Run release_02 is the release run from an empty build folder at ``7c73319``; its tree row is the
+flow's own report, equal to closure_02's, and it was in detailed routing at the time of its record.
 
 RTL freeze
 ==========

@@ -44,9 +44,15 @@ workload's window; integration notes.
 
 Open:
 - The release run of Release 1.0 (`make signoff` from an empty build folder, `make handoff`, then
-  `signoff run signoff/belay_ssd.toml -D variant=eco --release`) has not run. `signoff` refuses
-  `--release` together with `--record`, so it is a run of its own after the recorded one; the
-  release notes describe the signed-off layout of run release_01.
+  `signoff run signoff/belay_ssd.toml -D variant=eco --release`) has not ended. Run
+  [release_02](runs/release_02.rst) began it at `7c73319` in a clean clone with an empty build
+  folder (`SIGNOFF_RECORD=--release make signoff THREADS=12`, whose hand-off step is `make
+  handoff`'s); on a machine that lost about 20% of its processor time to the host, every stage
+  took 1.6 to 2.2 times as long as before, and at its record the run was in detailed routing, with
+  the front end equal to closure_02's and the router's first pass equal to release_01's. At that
+  pace the whole run takes about 9.5 hours, more than one working session. The release notes
+  describe the signed-off layout of run release_01. `signoff` refuses `--release` together with
+  `--record`, so the release run is one of its own after the recorded one.
 - Router memory: detailed routing peaks at the machine's 47.7 GB and used up to 21.8 GB of swap,
   so `make signoff` from an empty build folder needs a swap file on this 48 GB machine.
 - The ECO stage cannot reroute nets on this machine (memory), so it makes Vt swaps only.
