@@ -8,10 +8,12 @@ estimator to the east, and it carries the FFT engine's symbol bus between them. 
 their behavior are specified in *Belay-SSD interface*, and this note gives what you must provide
 around the block and what you get with it. Figures come from run signoff_06 unless another run
 is named. Run signoff_06 judged the layout of run release_01 (its ECO variant), and the views in
-``views/`` come from it.
+``views/`` come from it. The release run of Release 1.0, run release_02, rebuilt that layout from
+an empty build folder and gave the same figures and the same views.
 
-The block is **signed off**: run signoff_06 gives SIGNOFF PASS. Section "What is signed off"
-says what that covers and what it does not.
+The block is **signed off**: run signoff_06 gives SIGNOFF PASS, and so does the release run's
+sign-off with ``--release``. Section "What is signed off" says what that covers and what it does
+not.
 
 
 Clocks
@@ -273,7 +275,8 @@ unless that variable is set.
 
 The views in ``views/`` were built from the ECO variant's final database of run release_01, and
 sign-off's ``rebuilt`` check in run signoff_06 holds them equal to the views that its own
-``make signoff`` wrote from that database.
+``make signoff`` wrote from that database. The release run release_02 wrote every view again from
+its own build of the layout, unchanged, and its ``rebuilt`` check passed too.
 
 The SRAMs have a typical view only, with a 10% derate applied. Timing figures on paths through
 them, in the Liberty models and in the sign-off reports alike, are therefore estimates.
@@ -288,12 +291,18 @@ FF, and every own check of ``make signoff`` passes, with the pending list empty.
 setup +21.5 ps at SS, hold +9.5 ps at FF, slew 0.295 ns (limit 0.32), clock slew 35.4 ps at TT
 (limit 60), port registers of ``clk`` within 26.6 ps of the mean (limit 45.2), IR drop 0.93%.
 
+The release run, run release_02 (``make signoff`` with ``--release`` at commit ``7c73319``, from
+an empty build folder), gives SIGNOFF PASS with the same figures; its ``faults`` check saw each
+own check fail on its planted fault, and its ``record`` check held the figures to run
+signoff_06's record.
+
 Not covered by it:
 
 - DRC ran on a sample of 113 of the die's 561 windows of 10 µm, which the sign-off tool draws.
 - The SRAMs have a typical view only, with a 10% derate at every corner, so timing and power
   through them are estimates.
 - The IR drop figure holds for the bump feed in section "Supply feed" only.
-- The release run of Release 1.0 (``signoff run --release``) has not ended: run release_02
-  began it from an empty build folder and had not reached its sign-off step at the time of its
-  record. *Belay-SSD release notes* say what the release contains.
+- The release run spanned two working sessions: its first invocation built every stage from the
+  empty build folder and was stopped in its sign-off step; the second, in the same clone at the
+  same commit with no file changed, kept the stages and gave the verdict. *Belay-SSD release
+  notes* say what the release contains.

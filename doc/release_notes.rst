@@ -2,16 +2,19 @@
 Belay-SSD release notes
 ===========================
 
-.. |release_commit| replace:: ``1d4e7e8``
+.. |release_commit| replace:: ``7c73319``
 
 Release 1.0
 ===========
 
 Release 1.0 is commit |release_commit|. It hands over the Belay-SSD block, the SSS and PBCH-DMRS
 hypothesis detector of the cell searcher, as one flat ASAP7 hard block at 1105.92 MHz with nine
-256x64 SRAM macros. It describes the layout of run release_01 as judged in its sign-off
-signoff_06: **SIGNOFF PASS**, with every own check passing and the pending list
-empty.
+256x64 SRAM macros. Its release run, run release_02, built the layout from an empty build
+folder at that commit and judged it with ``signoff run --release``: **SIGNOFF PASS**, 31 checks
+passing (``faults`` and ``record`` among them), with every own check passing and the pending list
+empty. The figures equal those of run release_01's sign-off signoff_06, whose record
+``runs/signoff.csv`` keeps. The commits after |release_commit| change only documents and run
+records.
 
 Contents
 --------
@@ -30,10 +33,12 @@ Sign-off configuration             ``signoff/``, with an empty pending list
 Own checks                         ``scripts/``: floorplan, scan shift, clock gating, SLVT share,
                                    power ratios, operand isolation, four-state reset run
 Documents                          specification, interface, integration notes, design review
-Run records                        ``runs/``, up to run release_01 (sign-offs signoff_05 and
-                                   signoff_06)
+Run records                        ``runs/``, up to run release_01 at the release commit;
+                                   the record of the release run, run release_02, is in the
+                                   commits after it
 Hand-off views                     ``views/``: LEF, Liberty at SS and FF, stand-alone
-                                   constraints of both modes at SS and FF, from run release_01
+                                   constraints of both modes at SS and FF, from run release_01,
+                                   rebuilt unchanged by run release_02
 =================================  ============================================================
 
 GDS, netlist and SPEF are not kept in the repository. ``make handoff`` writes them, with the text
@@ -43,10 +48,11 @@ views, to ``build/handoff/`` from the final database, and *Belay-SSD integration
 Measured results
 ----------------
 
-The README's table of targets gives every figure of run signoff_06. The main ones are:
+The README's table of targets gives every figure of the release run; each equals run
+signoff_06's. The main ones are:
 
 ===================================  ===============================  =====================
-Target                               Run signoff_06                   Status
+Target                               Release run (release_02)         Status
 ===================================  ===============================  =====================
 Setup at SS, 904.2 ps                +21.5 ps                         met
 Hold at SS, TT and FF                +33.4, +21.0, +9.5 ps            met
@@ -68,14 +74,14 @@ Routing, DRC, LVS                    clean (DRC on signoff's sample   met
 Known limitations
 -----------------
 
-- The block is signed off (SIGNOFF PASS in run signoff_06), with the coverage stated in
-  *Belay-SSD integration notes*, section "What is signed off".
-- The layout was built in two steps: run closure_02 took an empty build folder through global
-  route, and run release_01 continued from its stage results in the same folder with no flow
-  input changed. ``make signoff`` did not itself start from an empty build folder. The release
-  run (``signoff run --release`` after ``make signoff`` and ``make handoff``) began as run
-  release_02 from an empty build folder and had not reached its sign-off step at the time of its
-  record.
+- The block is signed off (SIGNOFF PASS in run signoff_06 and in the release run), with the
+  coverage stated in *Belay-SSD integration notes*, section "What is signed off".
+- The release run spanned two working sessions: ``make signoff`` from the empty build folder
+  built every stage in the first, whose end stopped its sign-off step with no verdict; started
+  again in the same clone at the same commit with no file changed, it kept the stages, ran the
+  ECO stage, the views and the own checks again with the same results, and gave the verdict. On a
+  machine that lost 20% of its processor time to its host, ``make signoff`` from an empty build
+  folder needs at least 8.7 hours, more than one working session.
 - Detailed routing needs about 22 GB of swap on a 48 GB machine (peak 47.7 GB resident), and the
   ECO stage makes only Vt swaps there, since a repair of nets needs more memory for detailed
   routing.

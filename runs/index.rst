@@ -33,7 +33,8 @@ release_01_   27e5e0b     detailed route  not read         not read         not 
 release_01_   27e5e0b     sign-off (05)   +18.6            0                +9.5       0         0        21,427
 release_01_   27e5e0b     sign-off (06)   +21.5            0                +9.5       0         0        21,427
 release_02_   27e5e0b     clock tree      +30.9            0                +15.0      not run   not run  not read
-release_02_   27e5e0b     detailed route  not read         not read         not read   0         running  not read
+release_02_   27e5e0b     detailed route  not read         not read         not read   0         0        not read
+release_02_   27e5e0b     sign-off (rel)  +21.5            0                +9.5       0         0        21,427
 ============  ==========  ==============  ===============  ===============  =========  ========  =======  =========
 
 .. _place_01: place_01.rst
@@ -75,7 +76,9 @@ stage's result, which had left five nets without wiring and two pins over the sl
 FAIL), and signoff_06 on the fixed ECO stage's result. Its detailed-route row gives the router's
 own count of violations.
 Run release_02 is the release run from an empty build folder at ``7c73319``; its tree row is the
-flow's own report, equal to closure_02's, and it was in detailed routing at the time of its record.
+flow's own report, equal to closure_02's, its detailed-route row the router's own count, and its
+"sign-off (rel)" row the release sign-off (``--release``, SIGNOFF PASS), whose figures equal
+signoff_06's. The run spanned two working sessions; its record says how.
 
 RTL freeze
 ==========

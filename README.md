@@ -7,7 +7,7 @@ PBCH-DMRS hypotheses and writes smoothed channel estimates and two phasors. It a
 FFT engine's 256-bit symbol bus through two register stages. The block is hardened flat on ASAP7
 with OpenROAD-flow-scripts at 1105.92 MHz, with nine 256x64 SRAM macros.
 
-![Final layout of run release_01, as judged in sign-off signoff_06](runs/release_01_final.png)
+![Final layout of run release_02, the release run of Release 1.0](runs/release_02_final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, formats and
 registers in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -17,21 +17,29 @@ registers in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The block is **signed off**. Run [release_01](runs/release_01.rst) ran `make signoff
-SIGNOFF_RECORD=--record THREADS=12` in a clean clone of this repository (started at `95b0cfd`;
-the commit `1d4e7e8`, which changes only the committed views, was pulled during its ECO stage, so
-its hand-off and sign-off steps ran at `1d4e7e8`), and its sign-off, signoff_06, gives
-**SIGNOFF PASS**: 30 checks pass and none fails (frozen, antenna, levels and record are not applicable). Every own check of `make signoff` passed, and the pending list is
-empty.
+**Release 1.0 is released and signed off.** Run [release_02](runs/release_02.rst), the release
+run, ran `SIGNOFF_RECORD=--release make signoff THREADS=12` in a clean clone of commit `7c73319`
+with an empty build folder: it built the layout from the RTL, ran the ECO stage, wrote the
+hand-off views (`make handoff`'s step; every committed view unchanged) and ran `signoff run
+signoff/belay_ssd.toml -D variant=eco --release` beside the own checks. The release sign-off gives
+**SIGNOFF PASS**: 31 checks pass, `faults` and `record` among them, and none fails (frozen,
+antenna and levels are not applicable). Every own check of `make signoff` passed, the pending
+list is empty, and every figure equals the recorded sign-off signoff_06's. The run spanned two
+working sessions: the first invocation built every stage and its sign-off step was stopped by the
+end of the session with no verdict; the second, in the same clone at the same commit with no
+file changed, kept the stages, ran the ECO stage, views and own checks again with the same
+results, and gave the verdict. The release notes name `7c73319` as the release commit; the commits
+after it change only documents and run records.
 
 The layout is the current flow's: run closure_02 took an empty build folder through global route,
-and release_01 continued from its stage results with no flow input changed, through detailed
-route (2 h 22 min on 12 threads, 0 violations), the ECO stage, the views and the checks. Its first
-sign-off, signoff_05, passed `clocks`, which runs signoff_03 and signoff_04 had missed below the
-tone-ingest input gate, and failed on two faults of the ECO stage: its Vt swap through
-`repair_timing` left one cell's five nets without wiring, and two pins stayed 2.5 and 11.7 ps over
-the slew limit at SS. The ECO stage now makes its swaps directly, speeds up the drivers of pins
-near the slew limit and stops if any net has lost its wiring; signoff_06 judged its result.
+and run release_01 continued from its stage results through detailed route (0 violations), the ECO
+stage, the views and sign-off signoff_06 (SIGNOFF PASS, written to `runs/signoff.csv` with
+`--record`), after its first sign-off, signoff_05, had failed on two faults of the ECO stage, which
+were fixed: its Vt swap through `repair_timing` left one cell's five nets without wiring, and two
+pins stayed 2.5 and 11.7 ps over the slew limit at SS. The ECO stage now makes its swaps
+directly, speeds up the drivers of pins near the slew limit and stops if any net has lost its
+wiring. Run release_02 rebuilt the same layout from an empty folder, stage by stage with the same
+figures.
 
 Closed: specification, interface and review documents; bit-exact model and cases; full RTL at 16
 lanes, frozen at `22fe069` with the one recorded change since; the self-checking bench with mutants
@@ -40,29 +48,43 @@ GDS, DRC and LVS; setup, hold, slew and the clock tree at every corner; `make si
 own check passing; `make handoff` with stand-alone constraints and the views committed from the
 signed-off layout, which `signoff`'s `rebuilt` check holds equal; power reports of the three
 workloads, with `signoff`'s power and the own check's in agreement (0.1%) since both count the
-workload's window; integration notes.
+workload's window; integration notes; the release run with `--release`.
 
-Open:
-- The release run of Release 1.0 (`make signoff` from an empty build folder, `make handoff`, then
-  `signoff run signoff/belay_ssd.toml -D variant=eco --release`) has not ended. Run
-  [release_02](runs/release_02.rst) began it at `7c73319` in a clean clone with an empty build
-  folder (`SIGNOFF_RECORD=--release make signoff THREADS=12`, whose hand-off step is `make
-  handoff`'s); on a machine that lost about 20% of its processor time to the host, every stage
-  took 1.6 to 2.2 times as long as before, and at its record the run was in detailed routing, with
-  the front end equal to closure_02's and the router's first pass equal to release_01's. At that
-  pace the whole run takes about 9.5 hours, more than one working session. The release notes
-  describe the signed-off layout of run release_01. `signoff` refuses `--release` together with
-  `--record`, so the release run is one of its own after the recorded one.
-- Router memory: detailed routing peaks at the machine's 47.7 GB and used up to 21.8 GB of swap,
-  so `make signoff` from an empty build folder needs a swap file on this 48 GB machine.
+Open, and known weaknesses:
+- `make signoff` from an empty build folder does not finish within one eight-hour working session
+  on a machine that loses processor time to its host: run release_02 needed about 7.3 hours to its
+  sign-off step with 20% of the time lost, and the sign-off with `--release` 85 minutes more. On
+  a machine without that loss it takes about five hours.
+- Router memory: detailed routing peaks at the machine's 47.7 GB (48.9 GB in `time`'s figure in
+  run release_02) and used up to 21.8 GB of swap, so `make signoff` from an empty build folder
+  needs a swap file on this 48 GB machine.
 - The ECO stage cannot reroute nets on this machine (memory), so it makes Vt swaps only.
+- The ECO stage's hold pass passes its margin to `find_timing_paths` in seconds where the timer
+  takes picoseconds, so it looks only at paths whose hold slack is below about zero rather than
+  below 10 ps; in the released layout it slowed no cell (hold +2.0 ps at FF in the flow's view,
+  +9.5 ps in sign-off). Its swap of a cell to the next faster flavour is written out twice (in
+  the slew pass and the setup pass), which the duplicate finder reports. Neither was changed after the
+  release run.
+- The SRAMs' power differs by 0.11 mW between `signoff` (28.15 mW) and the own check (28.04 mW):
+  the read-data outputs' switching power, counted through the combinational read arc of
+  `signoff`'s copy of the SRAM Liberty view and not through the kit's rising-edge arc; the kit's
+  view in the own check was not swapped to test this.
+- The hand-off constraint generator reads the arrival through the sign-off tool's
+  `mean_clock_arrival` and `at_mean_arrival` procedures, which the committed constraints use, so
+  `make handoff` needs the installed `signoff`.
+- The tree stage's clock balancing (`flow/clock_balance.tcl`) passes `-net` with `-load_pins` to
+  `insert_buffer`, and OpenROAD warns 595 times in run release_02 (RSZ-0069) that it ignores
+  `-net` for a single load pin; the call was left as it is.
+- Bench inputs change on the falling clock edge (run bench_01 says why), and four mutant
+  survivors (29, 95, 99 and 109) are not visible at the ports (run bench_02).
 - `signoff` runs DRC on a sample of 113 of the die's 561 windows.
 
 ## Targets and measured results
 
-Figures come from run [release_01](runs/release_01.rst), sign-off signoff_06 (`make signoff` at
-commit `1d4e7e8` on the ECO variant of release_01's layout), unless the last column names
-another source. [bench_02](runs/bench_02.rst) explains the mutant survivors.
+Figures come from the release run [release_02](runs/release_02.rst) (`make signoff` with
+`--release` at commit `7c73319` from an empty build folder, on the ECO variant of its layout),
+unless the last column names another source; each equals the recorded sign-off signoff_06's
+(run [release_01](runs/release_01.rst)). [bench_02](runs/bench_02.rst) explains the mutant survivors.
 
 | Target (specification) | Measured | Where |
 |---|---|---|
