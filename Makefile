@@ -6,7 +6,8 @@ BUILD ?= build
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/belay_ssd.toml
 
-.PHONY: all model model-check cases-check sim-models bench isolation ci ci-function signoff-function signoff handoff clean
+.PHONY: all model model-check cases-check sim-models bench isolation ci ci-function signoff-function signoff handoff clean \
+  eco-design-check eco-rtl eco-synth
 
 all: place
 
@@ -48,12 +49,41 @@ handoff:
 
 -include flow/flow.mk
 -include scripts/checks.mk
+-include eco/eco.mk
+
+# Release 1.1 ECO sram_gating
+ECO_DIR := build/eco/sram_gating
+ECO_PATCH ?= eco/sram_gating.patch
+ECO_SIGNOFF_CONFIG := signoff/belay_ssd_sram_gating.toml
+
+# Compare the committed design description with its generator's output
+eco-design-check:
+	$(PYTHON) eco/sram_gating_design.py --out $(ECO_DIR)/sram_gating.json
+	diff eco/sram_gating.json $(ECO_DIR)/sram_gating.json
+	@echo "eco-design-check: eco/sram_gating.json equals the generator's output"
+
+# Copy the RTL afresh and patch it
+# Fuzz is off, so that a hunk whose context has moved in rtl/ fails here instead of landing on the wrong lines.
+eco-rtl: eco-design-check
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	cd $(ECO_DIR) && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(CURDIR)/$(ECO_PATCH)
+	@echo "eco-rtl: $(ECO_PATCH) applied to $(ECO_DIR)/rtl"
+
+# Synthesize the patched copy into the sram_gating variant, with the release's settings and command line
+eco-synth: eco-rtl
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/eco/sram_gating.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=sram_gating \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' synth
 
 # CI runs the light flow variant, judged for structure and constraints only, on 8 threads
-# Each of the five steps stops make on a failure, so the last line counts them only when all passed.
+# Each of the seven steps stops make on a failure, so the last line counts them only when all passed.
 ci: cases-check signoff-function
 	$(MAKE) flow-ci NUM_CORES=8
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) eco-rtl
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/sram_gating_ci
+	@echo "ci: 7 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -463,6 +463,31 @@ least 90% of the flops sit behind a gate. The lane enables, a few tens of bits p
 gate some 3,000 flops in all, are registered for each group of four lanes and delayed by as many
 stages as the data they gate. No enable net fans out to more than one group.
 
+SRAM clocks
+-----------
+
+In release 1.0 every SRAM clock pin toggles in every cycle, and the SRAM's Liberty view charges
+the same energy for an edge with ``ce_in`` low as for an access. From release 1.1 each wrapper
+``sram_256x64`` clocks its macro through one ``clock_gate``. The gate's enable is the SRAM's
+registered chip enable, the flop output that also drives ``ce_in``, and its test enable is
+``scan_en``. An edge therefore reaches the SRAM in exactly the cycles in which it samples
+``ce_in`` high. Ports, registers, scan chains, latency and throughput are those of release 1.0.
+
+With the fakeram model, ``rd_out`` now holds its value through a cycle without an access, where
+release 1.0 read unknown data after such a cycle. The design does not use the held value,
+because it reads an SRAM's read data only in the cycle after a read of that SRAM:
+
+- In ``tone_banks`` a read hit sets the bank's registered chip enable, the SRAM reads at the next
+  edge, and the pair's read register ``beat_q`` loads at the edge after that. Its gate opens on
+  ``read_valid_q2``, and ``read_half_q2`` and ``read_mask_q2`` select the bank. These are the read
+  request's valid, half and mask delayed by two cycles, so they name the bank that was read.
+- In ``estimate_port``, ``read_pending`` is set in the cycle after an SRAM edge with the chip
+  enable high and the write enable low, and only then does the gate of ``est_rsp_data`` open.
+
+A core reset can drop a read in flight, but it does not make a register take read data in another
+cycle. The rule holds in functional mode. In scan shift (``scan_en`` at 1) every clock gate is
+open, and the SRAMs and both read registers are clocked in every cycle.
+
 Clock-domain crossings
 ----------------------
 

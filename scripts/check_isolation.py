@@ -59,10 +59,13 @@ def fail(message):
     sys.exit(1)
 
 
-def build(threads):
+def build(threads, rtl_root):
     """Verilate the bench with tracing limited to the antenna signals and the port handshakes."""
     with open("design.json") as handle:
-        rtl_files = json.load(handle)["files"]
+        rtl_files = [os.path.join(rtl_root, name) for name in json.load(handle)["files"]]
+    missing = [name for name in rtl_files if not os.path.isfile(name)]
+    if missing:
+        fail(f"missing design files: {' '.join(missing)}")
     subprocess.run(["scripts/sim_models.sh"], check=True, stdout=subprocess.DEVNULL)
     os.makedirs(OUT, exist_ok=True)
     vcd = os.path.join(ROOT, OUT, "one_antenna.vcd")
@@ -259,6 +262,7 @@ def main():
                         help="clk cycles after the first candidate starts before the window opens")
     parser.add_argument("--trace", help="check this VCD instead of building and running")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--rtl-root", default=".", help="folder that holds the design files, for a patched copy")
     args = parser.parse_args()
     os.chdir(ROOT)
 
@@ -267,7 +271,7 @@ def main():
         return
     with open("design.json") as handle:
         period = json.load(handle)["clocks"][0]["period_ns"]
-    binary, vcd = build(args.threads)
+    binary, vcd = build(args.threads, args.rtl_root)
     run(binary, vcd, period)
     check(vcd, args.antenna, args.margin)
 

@@ -7,11 +7,13 @@ cd "$root"
 # Take the final database or a netlist, and its parasitics when there are any
 design=${1:-build/flow/results/asap7/belay_ssd/base/6_final.odb}
 spef=${2:-}
-out=build/checks/power
+out=${POWER_OUT:-build/checks/power}
 threads=${CHECK_THREADS:-4}
 idle_limit=15
 one_antenna_limit=70
 min_annotated_pct=95
+# Release 1.1 also bounds the idle workload's total power, SRAMs included
+idle_total_limit=${POWER_IDLE_TOTAL_MAX_MW:-}
 
 fail() {
   echo "check_power: $*" >&2
@@ -226,7 +228,7 @@ PYTHON
 done
 
 # Take the SRAM's clock energy and leakage from its Liberty
-# Every SRAM clock runs free in every workload, so each draws a rise and a fall energy per cycle.
+# An SRAM clocked in every cycle draws a rise and a fall energy per cycle, as in release 1.0.
 sram_lib=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 read -r sram_energy sram_leakage sram_expected < <(python3 - "$sram_lib" "$period" <<'PYTHON'
 import re, sys
@@ -299,6 +301,7 @@ echo "FIGURE power_one_antenna_mw ${power[one_antenna]}"
 echo "FIGURE power_idle_mw ${power[idle]}"
 echo "FIGURE idle_power_pct $idle_pct"
 echo "FIGURE one_antenna_power_pct $one_antenna_pct"
+echo "FIGURE power_idle_total_mw ${total[idle]}"
 echo "check_power: on $design, in $(( $(date +%s) - start_all )) s, reports in $out/*.rpt"
 passed=1
 if python3 -c "import sys; sys.exit(0 if $idle_pct <= $idle_limit else 1)"; then
@@ -313,6 +316,14 @@ else
   echo "check_power: one antenna is $one_antenna_pct% of full load, above $one_antenna_limit%"
   passed=0
 fi
-[ $passed = 1 ] || fail "power ratios missed"
+if [ -n "$idle_total_limit" ]; then
+  if python3 -c "import sys; sys.exit(0 if ${total[idle]} <= float(sys.argv[1]) else 1)" "$idle_total_limit"; then
+    echo "check_power: idle draws ${total[idle]} mW in total, at most $idle_total_limit mW"
+  else
+    echo "check_power: idle draws ${total[idle]} mW in total, above $idle_total_limit mW"
+    passed=0
+  fi
+fi
+[ $passed = 1 ] || fail "power targets missed"
 echo "Result: PASS" >> "$out/summary.rpt"
 echo "check_power: PASS"

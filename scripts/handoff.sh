@@ -7,8 +7,8 @@ cd "$root"
 variant=${FLOW_VARIANT:-base}
 threads=${THREADS:-4}
 results=build/flow/results/asap7/belay_ssd/$variant
-out=build/handoff
-views=views
+out=${HANDOFF_OUT:-build/handoff}
+views=${HANDOFF_VIEWS:-views}
 spef=${HANDOFF_SPEF:-$results/6_final.spef}
 
 fail() {

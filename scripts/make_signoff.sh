@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Full sign-off run
+# Full sign-off run of release 1.0 and release 1.1
 # Rebuilds the layout from the checkout (stages already built from the same inputs are kept by make), runs
-# the ECO stage on its final database, runs signoff in full on the ECO's result and, beside it, each own
-# check, and writes a summary. Every step runs even when an earlier one failed, so that each reports; the
-# summary lists what failed. Should the ECO stage fail, the base layout is judged instead, and the summary
-# says so.
+# the timing ECO stage on its final database, and judges that result as release 1.0. Then applies the SRAM
+# clock gating ECO (release 1.1) to release 1.0's final database and judges it with its own configuration.
+# Both sign-offs run beside the own checks of both results. Every step runs even when an earlier one failed,
+# so that each reports; the summary lists what failed. Should the timing ECO stage fail, the base layout is
+# judged as release 1.0 instead, and the summary says so.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,6 +15,10 @@ out=build/signoff
 logs=$out/logs
 base=build/flow/results/asap7/belay_ssd/base
 record=${SIGNOFF_RECORD:-}
+record_gating=${SIGNOFF_RECORD_GATING:-}
+gating=build/flow/results/asap7/belay_ssd/sram_gating
+# The two sign-offs share the machine's threads
+signoff_threads=$(( threads > 1 ? threads / 2 : 1 ))
 mkdir -p "$logs"
 : > "$logs/steps.txt"
 
@@ -51,10 +56,23 @@ step picture make -f flow/flow.mk flow-picture FLOW_VARIANT="$variant" NUM_CORES
 # Hand-off views of the judged layout, which sign-off holds equal to the committed ones
 step handoff env FLOW_VARIANT="$variant" HANDOFF_KEEP_VIEWS=1 THREADS=4 bash scripts/handoff.sh
 
-# Sign-off in full, in both modes, beside the own checks, which read the same results
-step signoff signoff run signoff/belay_ssd.toml -D variant="$variant" -j "$threads" --out "$out/belay_ssd" \
+# Sign-off in full, in both modes, beside the ECO and the own checks, which read the same results
+step signoff signoff run signoff/belay_ssd.toml -D variant="$variant" -j "$signoff_threads" --out "$out/belay_ssd" \
   $record &
 signoff_pid=$!
+
+# Release 1.1: patch and synthesize a copy of the RTL, gate the SRAM clocks on release 1.0's final database,
+# write the picture and views of the result, and sign it off with its own configuration
+step eco_rtl make eco-rtl
+step eco_synth make eco-synth NUM_CORES=4
+step sram_gating make sram-gating SRAM_GATING_THREADS="$signoff_threads"
+step gating_picture make -f flow/flow.mk flow-picture FLOW_VARIANT=sram_gating NUM_CORES="$signoff_threads" \
+  FLOW_PLACED="$root/$gating/6_final.odb" FLOW_PICTURE="$root/build/flow_pictures/final_sram_gating"
+step gating_handoff env FLOW_VARIANT=sram_gating HANDOFF_OUT=build/handoff_sram_gating HANDOFF_VIEWS=views/sram_gating \
+  HANDOFF_KEEP_VIEWS=1 THREADS=4 bash scripts/handoff.sh
+step gating_signoff signoff run signoff/belay_ssd_sram_gating.toml -j "$signoff_threads" \
+  --out "$out/belay_ssd_sram_gating" $record_gating &
+gating_signoff_pid=$!
 
 # Own checks of the targets that signoff does not measure. The ECO keeps the scan chains of the base run.
 step floorplan make -f flow/flow.mk floorplan-check FLOW_VARIANT="$variant" NUM_CORES="$threads" \
@@ -65,11 +83,24 @@ step vt make check-vt CHECK_RESULTS="$results"
 step power make check-power CHECK_RESULTS="$results" CHECK_THREADS=4
 step scan make check-scan CHECK_RESULTS="$results" SCAN_CHAINS="$base/scan_chains.txt" CHECK_THREADS=4
 step isolation make isolation
+
+# Own checks of release 1.1, on the patched RTL and the ECO's result
+step gating_floorplan make -f flow/flow.mk floorplan-check FLOW_VARIANT=sram_gating NUM_CORES="$threads" \
+  FLOW_PLACED="$root/$gating/6_final.odb"
+step gating_xprop bash scripts/check_xprop.sh build/eco/sram_gating
+step gating_gating make check-gating CHECK_RESULTS="$gating" GATING_DESIGN="$gating/6_final.odb"
+step gating_vt make check-vt CHECK_RESULTS="$gating"
+step gating_power env CHECK_RTL_ROOT=build/eco/sram_gating POWER_IDLE_TOTAL_MAX_MW=10 \
+  POWER_OUT=build/checks/power_sram_gating make check-power CHECK_RESULTS="$gating" CHECK_THREADS=4
+step gating_scan make check-scan CHECK_RESULTS="$gating" SCAN_CHAINS="$base/scan_chains.txt" CHECK_THREADS=4
+step gating_isolation python3 scripts/check_isolation.py --rtl-root build/eco/sram_gating
 wait $signoff_pid
+wait $gating_signoff_pid
 
 # Summarize, with the ECO's own route figures, since the flow's route logs describe the base run
 {
-  python3 scripts/signoff_summary.py "$logs/steps.txt" "$out/belay_ssd/report.json" "$results"
+  python3 scripts/signoff_summary.py "$logs/steps.txt" "$out/belay_ssd/report.json" "$results" \
+    "$out/belay_ssd_sram_gating/report.json"
   rc=$?
   echo
   echo "make_signoff: $note"
@@ -77,6 +108,11 @@ wait $signoff_pid
   if [ -f "$eco_log" ]; then
     grep -E "^eco: " "$eco_log"
     grep -E "Number of violations = " "$eco_log" | tail -n 1 | sed 's/^.*Number/eco detailed route: number/'
+  fi
+  gating_log=build/flow/logs/asap7/belay_ssd/sram_gating/5_5_sram_gating.log
+  if [ -f "$gating_log" ]; then
+    grep -E "^eco: " "$gating_log" | grep -v "^eco:   " | cut -c1-200
+    grep -E "Number of violations = " "$gating_log" | tail -n 1 | sed 's/^.*Number/sram_gating detailed route: number/'
   fi
   exit $rc
 } | tee "$out/summary.txt"

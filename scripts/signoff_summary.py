@@ -8,6 +8,30 @@ import sys
 from pathlib import Path
 
 
+def verdict(title, report_path):
+    """Print one configuration's verdict, failed items and figures; give 1 unless it passed or is open."""
+    print(f"{title}")
+    if not report_path.exists():
+        print(f"signoff: no report at {report_path}")
+        print()
+        return 1
+    report = json.loads(report_path.read_text())
+    print(f"signoff verdict: {report.get('verdict', 'missing')}")
+    for name, check in report.get("checks", {}).items():
+        bad = [item for item in check.get("items", []) if item.get("status") not in ("pass", "na")]
+        print(f"  {name:<12} {check.get('status', 'missing')}")
+        for item in bad:
+            print(f"    {item.get('status')}: {item.get('name')}: {item.get('text', '')}")
+    figures = report.get("figures", {})
+    if figures:
+        print()
+        print("signoff figures:")
+        for key in sorted(figures):
+            print(f"  {key} = {figures[key]}")
+    print()
+    return int(report.get("verdict") not in ("PASS", "OPEN"))
+
+
 def main():
     steps_path, report_path, results = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
     failed = 0
@@ -18,37 +42,21 @@ def main():
     print()
 
     # Steps and their exit codes
-    print("Step        Status  Minutes")
+    print("Step              Status  Minutes")
     if not steps_path.exists():
         print(f"no step list at {steps_path}")
         failed += 1
     else:
         for line in steps_path.read_text().splitlines():
             name, status, _code, minutes = line.split()
-            print(f"{name:<11} {status:<7} {minutes}")
+            print(f"{name:<17} {status:<7} {minutes}")
             failed += status != "PASS"
     print()
 
-    # Verdict and items of signoff
-    if not report_path.exists():
-        print(f"signoff: no report at {report_path}")
-        failed += 1
-    else:
-        report = json.loads(report_path.read_text())
-        print(f"signoff verdict: {report.get('verdict', 'missing')}")
-        for name, check in report.get("checks", {}).items():
-            bad = [item for item in check.get("items", []) if item.get("status") not in ("pass", "na")]
-            print(f"  {name:<12} {check.get('status', 'missing')}")
-            for item in bad:
-                print(f"    {item.get('status')}: {item.get('name')}: {item.get('text', '')}")
-        figures = report.get("figures", {})
-        if figures:
-            print()
-            print("signoff figures:")
-            for key in sorted(figures):
-                print(f"  {key} = {figures[key]}")
-        failed += report.get("verdict") not in ("PASS", "OPEN")
-    print()
+    # Verdict and items of each configuration
+    failed += verdict("release 1.0 (signoff/belay_ssd.toml)", report_path)
+    if len(sys.argv) > 4:
+        failed += verdict("release 1.1 (signoff/belay_ssd_sram_gating.toml)", Path(sys.argv[4]))
 
     # Layout figures of the flow's own reports
     log_dir = Path(str(results).replace("/results/", "/logs/"))

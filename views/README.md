@@ -1,10 +1,9 @@
 # Hand-off views
 
-The text views of the routed block, as `make handoff` writes them to `build/handoff/` and copies
-them here. They were built from the final database of run signoff_03, whose layout is not
-signed off: the clock tree below the tone-ingest input gate misses the clock slew and port skew
-limits (signoff/pending). The ECO stage's result on that layout, two input buffers moved to a
-slower Vt, gave byte-identical files.
+The text views of the routed block of release 1.0, as `make handoff` writes them to
+`build/handoff/` and copies them here. They were written from the final database of the ECO stage
+in run release_01 and came out unchanged in the release run, run release_02, whose sign-off gave
+SIGNOFF PASS. The views of release 1.1 (the SRAM clock gating ECO) are in `sram_gating/`.
 
 | File | View | Written by |
 |---|---|---|
