@@ -165,3 +165,60 @@ R17 failed its test and was fixed in the sequencer.
      - The specification states that an LTE candidate reads REs 0 to 61 alone.
      - ``test=lte``, with the same candidates on an occasion with loud padding and on a copy
        with zero padding, whose expected words the model checks to be equal
+
+Release 1.1
+===========
+
+Items E1 to E5 come from one reading of the plan's section on release 1.1, the SRAM clock gating
+ECO, against the requirements and the release 1.0 documents. No fault was found in ordinary
+operation: gated reads, buffered writes, the estimate port, DMRS reads, the resets of each domain,
+the first access after reset, and scan shift with the test enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Release 1.0's detailed route peaked at the machine's memory with about 22 GB in swap. The
+       ECO changes 39 nets, and nothing measured showed that they could be routed without swap.
+     - serious
+     - A trial route of one gate's nets first, with the swap file off. The route runs in a session
+       read from DEF, every unchanged net held as special wiring with its own wiring detached.
+     - Run sram_gating_01 (three trials, 6.5 GB on 4 threads) and run sram_gating_02 (13.9 GB on
+       8 threads, no swap file)
+   * - E2
+     - Every empty site of the final database holds a fill cell, and a resized cell would push its
+       neighbours, so there is no site for a gate under a frozen placement.
+     - serious
+     - Fill is removed only under the nine gates (18 fill cells) and put back around them after
+       the route. Only new cells are placed.
+     - ``frozen`` in the ECO's sign-off, with the removed fill listed as exceptions
+   * - E3
+     - A gate on the SRAM's leaf net adds its delay (about 10 ps at FF) to the capture clock of
+       every SRAM input, against a worst hold slack of 12.4 ps at those inputs.
+     - serious
+     - Each gate takes its clock from the net above the SRAM's leaf buffer, and its drive and Vt
+       flavour are chosen for the arrival of release 1.0. The ECO script stops if any SRAM clock
+       arrives more than 3 ps later or 40 ps earlier than in release 1.0, at SS or FF.
+     - The script's arrival check (a ``[[fault]]`` that taps the leaf net makes it stop) and hold
+       at FF in the ECO's sign-off
+   * - E4
+     - Scan flops have only QN, so the net beside the chip-enable register carries the
+       complement of ``ce_in``. A gate enabled from it opens only in cycles without an access.
+     - moderate
+     - The enable is traced back from the ``ce_in`` pin through buffers only, and the script
+       stops unless the enable reaches ``ce_in`` through non-inverting cells.
+     - The script's polarity check (a ``[[fault]]`` that takes the net before the inverter makes it
+       stop) and ``equiv``
+   * - E5
+     - Gated SRAMs draw less than 3 mW in the workload, so the drop figure would no longer rest on
+       the 3 mW per SRAM that the requirements state.
+     - moderate
+     - Sign-off adds 3 mW to each SRAM's own power for the static IR drop, so that every SRAM is
+       taken at 3 mW or more.
+     - ``ir`` in the ECO's sign-off, with the SRAM power it assumed in the run record

@@ -91,12 +91,6 @@ proc net_terms {block} {
 }
 set terms_before [net_terms $block]
 
-# Follow the edit in global routing, with the flow's layers and adjustments. The wires already drawn count
-# as used capacity.
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-log_cmd global_route -start_incremental
-
 # Find every net of the scan enable's buffer tree
 proc scan_enable_nets {block} {
   set nets {}
@@ -121,19 +115,15 @@ proc scan_enable_nets {block} {
 
 # Pick the scan enable net whose buffer lies nearest a point
 proc nearest_buffer_net {nets x y} {
-  set best {}
+  set ranked {}
   foreach net $nets {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      lappend ranked [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
     }
   }
-  return [lindex $best 1]
+  return [lindex [lsort -integer -index 0 $ranked] 0 1]
 }
 
 # Tell a single-input cell's sense from its Liberty function: buffer, inverter or other
@@ -392,12 +382,9 @@ puts "eco: SRAM clock arrival check passed"
 
 # Find the nets that the edit changed
 set terms_after [net_terms $block]
-set changed {}
-dict for {name terms} $terms_after {
-  if {![dict exists $terms_before $name] || [dict get $terms_before $name] ne $terms} {
-    lappend changed $name
-  }
-}
+set changed [lmap {name terms} $terms_after {
+  expr {[dict exists $terms_before $name] && [dict get $terms_before $name] eq $terms ? [continue] : $name}
+}]
 puts "eco: [llength $changed] nets changed: $changed"
 
 # Find the nets with pins on two or more cells or ports that have no wiring, apart from those given
@@ -428,84 +415,18 @@ if {[env_var_equals ECO_CHECK_ONLY 1]} {
   exit
 }
 
-# Route the changed nets globally, and clear any wire that they kept so that the detailed router draws it
-log_cmd global_route -end_incremental -allow_congestion -verbose
+# Clear the changed nets' wires, and write the edited design for the route session
+# The route runs in a session of its own, read from DEF: run from this database, the detailed router stopped
+# with a segmentation fault in updateDbAccessPoints as it wrote its result, after routing the nets cleanly.
 foreach name $changed {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-report_memory global_routed
-
-# Hold every other routed net as special wiring, which the detailed router keeps and skips in pin access
-proc hold_net {net} {
-  set special [odb::dbSWire_create $net ROUTED]
-  set path [odb::dbWirePath]
-  set segment [odb::dbWirePathShape]
-  set walker [odb::dbWirePathItr]
-  $walker begin [$net getWire]
-  while {[$walker getNextPath $path]} {
-    while {[$walker getNextShape $segment]} {
-      set shape [odb::dbWirePathShape_shape_get $segment]
-      if {![odb::dbShape_isVia $shape]} {
-        set box [odb::dbShape_getBox $shape]
-        set x1 [odb::Rect_xMin $box]
-        set y1 [odb::Rect_yMin $box]
-        set x2 [odb::Rect_xMax $box]
-        set y2 [odb::Rect_yMax $box]
-        set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
-        odb::dbSBox_create $special [odb::dbShape_getTechLayer $shape] $x1 $y1 $x2 $y2 COREWIRE $direction
-        continue
-      }
-      set via [odb::dbShape_getTechVia $shape]
-      if {$via eq "NULL"} {
-        set via [odb::dbShape_getVia $shape]
-      }
-      set point [odb::dbWirePathShape_point_get $segment]
-      odb::dbSBox_create $special $via [odb::Point_getX $point] [odb::Point_getY $point] COREWIRE
-    }
-  }
-  $net setSpecial
-  $net clearGuides
-}
-set held {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    hold_net $net
-    lappend held $net
-  }
-}
-puts "eco: [llength $held] nets held as they are"
-
-# Route the changed nets in detail
-set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
-  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
-  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/sram_gating_route_drc.rpt {*}$route_args
-report_memory detail_routed
-
-# Give the held nets back, and stop if any net has lost its wiring
-foreach net $held {
-  foreach special [$net getSWires] {
-    odb::dbSWire_destroy $special
-  }
-  $net clearSpecial
-}
-set unwired [unwired_nets $block [dict create]]
-if {[llength $unwired]} {
-  error "eco: [llength $unwired] nets have lost their wiring: [lrange $unwired 0 9]"
-}
-puts "eco: every net with two or more pins is wired"
-
-# Fill the sites left free around the gates, and write the result for the final report
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_def $::env(RESULTS_DIR)/5_5_sram_gating_edit.def
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+set handle [open $::env(RESULTS_DIR)/5_5_sram_gating_changed.txt w]
+puts $handle [join $changed \n]
+close $handle
 report_memory written

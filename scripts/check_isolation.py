@@ -69,7 +69,9 @@ def build(threads, rtl_root):
     subprocess.run(["scripts/sim_models.sh"], check=True, stdout=subprocess.DEVNULL)
     os.makedirs(OUT, exist_ok=True)
     vcd = os.path.join(ROOT, OUT, "one_antenna.vcd")
-    main = os.path.join(OUT, "trace_main.cpp")
+    # Give Verilator the harness and its object folder by their real paths. It names the harness relative to
+    # the object folder, which is wrong from the folder's real place when build/ is a link.
+    main = os.path.realpath(os.path.join(OUT, "trace_main.cpp"))
     with open(main, "w") as handle:
         handle.write(TRACE_MAIN.format(top=BENCH_TOP, vcd=vcd))
     config = os.path.join(OUT, "trace.vlt")
@@ -80,7 +82,7 @@ def build(threads, rtl_root):
         handle.write(f'tracing_on -scope "{BENCH_TOP}.dut.*antenna*"\n')
         for name in PORT_SIGNALS:
             handle.write(f'tracing_on -scope "{BENCH_TOP}.{name}"\n')
-    obj = os.path.join(OUT, "obj")
+    obj = os.path.realpath(os.path.join(OUT, "obj"))
     command = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace", "-j", str(threads),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
                "--top-module", BENCH_TOP, "--Mdir", obj, "-o", BENCH_TOP, config]

@@ -56,21 +56,22 @@ step picture make -f flow/flow.mk flow-picture FLOW_VARIANT="$variant" NUM_CORES
 # Hand-off views of the judged layout, which sign-off holds equal to the committed ones
 step handoff env FLOW_VARIANT="$variant" HANDOFF_KEEP_VIEWS=1 THREADS=4 bash scripts/handoff.sh
 
-# Sign-off in full, in both modes, beside the ECO and the own checks, which read the same results
+# Release 1.1: patch and synthesize a copy of the RTL, gate the SRAM clocks on release 1.0's final database,
+# write the picture and views of the result, and sign it off with its own configuration
+step rel11_rtl make eco-rtl
+step rel11_synth make eco-synth NUM_CORES=4
+step rel11_eco make sram-gating
+step rel11_picture make -f flow/flow.mk flow-picture FLOW_VARIANT=sram_gating NUM_CORES="$signoff_threads" \
+  FLOW_PLACED="$root/$gating/6_final.odb" FLOW_PICTURE="$root/build/flow_pictures/final_sram_gating"
+step rel11_handoff env FLOW_VARIANT=sram_gating HANDOFF_OUT=build/handoff_sram_gating HANDOFF_VIEWS=views/sram_gating \
+  HANDOFF_KEEP_VIEWS=1 THREADS=4 bash scripts/handoff.sh
+# Both sign-offs in full, in both modes, side by side and beside the own checks, which read the same results.
+# The ECO runs first, so that its route has the memory to itself.
 step signoff signoff run signoff/belay_ssd.toml -D variant="$variant" -j "$signoff_threads" --out "$out/belay_ssd" \
   $record &
 signoff_pid=$!
 
-# Release 1.1: patch and synthesize a copy of the RTL, gate the SRAM clocks on release 1.0's final database,
-# write the picture and views of the result, and sign it off with its own configuration
-step eco_rtl make eco-rtl
-step eco_synth make eco-synth NUM_CORES=4
-step sram_gating make sram-gating SRAM_GATING_THREADS="$signoff_threads"
-step gating_picture make -f flow/flow.mk flow-picture FLOW_VARIANT=sram_gating NUM_CORES="$signoff_threads" \
-  FLOW_PLACED="$root/$gating/6_final.odb" FLOW_PICTURE="$root/build/flow_pictures/final_sram_gating"
-step gating_handoff env FLOW_VARIANT=sram_gating HANDOFF_OUT=build/handoff_sram_gating HANDOFF_VIEWS=views/sram_gating \
-  HANDOFF_KEEP_VIEWS=1 THREADS=4 bash scripts/handoff.sh
-step gating_signoff signoff run signoff/belay_ssd_sram_gating.toml -j "$signoff_threads" \
+step rel11_signoff signoff run signoff/belay_ssd_sram_gating.toml -j "$signoff_threads" \
   --out "$out/belay_ssd_sram_gating" $record_gating &
 gating_signoff_pid=$!
 
@@ -85,15 +86,15 @@ step scan make check-scan CHECK_RESULTS="$results" SCAN_CHAINS="$base/scan_chain
 step isolation make isolation
 
 # Own checks of release 1.1, on the patched RTL and the ECO's result
-step gating_floorplan make -f flow/flow.mk floorplan-check FLOW_VARIANT=sram_gating NUM_CORES="$threads" \
+step rel11_floorplan make -f flow/flow.mk floorplan-check FLOW_VARIANT=sram_gating NUM_CORES="$threads" \
   FLOW_PLACED="$root/$gating/6_final.odb"
-step gating_xprop bash scripts/check_xprop.sh build/eco/sram_gating
-step gating_gating make check-gating CHECK_RESULTS="$gating" GATING_DESIGN="$gating/6_final.odb"
-step gating_vt make check-vt CHECK_RESULTS="$gating"
-step gating_power env CHECK_RTL_ROOT=build/eco/sram_gating POWER_IDLE_TOTAL_MAX_MW=10 \
+step rel11_xprop bash scripts/check_xprop.sh build/eco/sram_gating
+step rel11_gating make check-gating CHECK_RESULTS="$gating" GATING_DESIGN="$gating/6_final.odb"
+step rel11_vt make check-vt CHECK_RESULTS="$gating"
+step rel11_power env CHECK_RTL_ROOT=build/eco/sram_gating POWER_IDLE_TOTAL_MAX_MW=10 \
   POWER_OUT=build/checks/power_sram_gating make check-power CHECK_RESULTS="$gating" CHECK_THREADS=4
-step gating_scan make check-scan CHECK_RESULTS="$gating" SCAN_CHAINS="$base/scan_chains.txt" CHECK_THREADS=4
-step gating_isolation python3 scripts/check_isolation.py --rtl-root build/eco/sram_gating
+step rel11_scan make check-scan CHECK_RESULTS="$gating" SCAN_CHAINS="$base/scan_chains.txt" CHECK_THREADS=4
+step rel11_isolation python3 scripts/check_isolation.py --rtl-root build/eco/sram_gating
 wait $signoff_pid
 wait $gating_signoff_pid
 

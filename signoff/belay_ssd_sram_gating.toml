@@ -84,6 +84,10 @@ workload = "test=workload"
 # word, which the bench prints as FIGURE lines; the own power check uses the same window.
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+# The specification takes 3 mW for each SRAM in the static IR drop. Gated, an SRAM draws less than that in
+# the workload, so 3 mW is added to each SRAM's own power: the drop is judged with every SRAM at 3 mW or
+# more, and power_mw holds the 27 mW added.
+macro_mw.fakeram_256x64 = 3.0
 # Flip-chip bumps at 50 um in a checkerboard, each with a 16 um pad that feeds every M9 strap of its net
 # under it. Written by flow/bump_sources.tcl from the floorplan database of the adopted outline.
 sources.VDD = [["M9", 22.080, 26.490], ["M9", 22.080, 29.690], ["M9", 22.080, 32.890], ["M9", 22.080, 36.090], ["M9", 22.080, 39.290], ["M9", 14.080, 26.490], ["M9", 14.080, 29.690], ["M9", 14.080, 32.890], ["M9", 14.080, 36.090], ["M9", 14.080, 39.290], ["M9", 22.080, 126.490], ["M9", 22.080, 129.690], ["M9", 22.080, 132.890], ["M9", 22.080, 136.090], ["M9", 22.080, 139.290], ["M9", 14.080, 126.490], ["M9", 14.080, 129.690], ["M9", 14.080, 132.890], ["M9", 14.080, 136.090], ["M9", 14.080, 139.290], ["M9", 70.080, 76.490], ["M9", 70.080, 79.690], ["M9", 70.080, 82.890], ["M9", 70.080, 86.090], ["M9", 70.080, 89.290], ["M9", 62.080, 76.490], ["M9", 62.080, 79.690], ["M9", 62.080, 82.890], ["M9", 62.080, 86.090], ["M9", 62.080, 89.290], ["M9", 118.080, 26.490], ["M9", 118.080, 29.690], ["M9", 118.080, 32.890], ["M9", 118.080, 36.090], ["M9", 118.080, 39.290], ["M9", 110.080, 26.490], ["M9", 110.080, 29.690], ["M9", 110.080, 32.890], ["M9", 110.080, 36.090], ["M9", 110.080, 39.290], ["M9", 118.080, 126.490], ["M9", 118.080, 129.690], ["M9", 118.080, 132.890], ["M9", 118.080, 136.090], ["M9", 118.080, 139.290], ["M9", 110.080, 126.490], ["M9", 110.080, 129.690], ["M9", 110.080, 132.890], ["M9", 110.080, 136.090], ["M9", 110.080, 139.290], ["M9", 166.080, 76.490], ["M9", 166.080, 79.690], ["M9", 166.080, 82.890], ["M9", 166.080, 86.090], ["M9", 166.080, 89.290], ["M9", 158.080, 76.490], ["M9", 158.080, 79.690], ["M9", 158.080, 82.890], ["M9", 158.080, 86.090], ["M9", 158.080, 89.290], ["M9", 222.080, 26.490], ["M9", 222.080, 29.690], ["M9", 222.080, 32.890], ["M9", 222.080, 36.090], ["M9", 222.080, 39.290], ["M9", 214.080, 26.490], ["M9", 214.080, 29.690], ["M9", 214.080, 32.890], ["M9", 214.080, 36.090], ["M9", 214.080, 39.290], ["M9", 222.080, 126.490], ["M9", 222.080, 129.690], ["M9", 222.080, 132.890], ["M9", 222.080, 136.090], ["M9", 222.080, 139.290], ["M9", 214.080, 126.490], ["M9", 214.080, 129.690], ["M9", 214.080, 132.890], ["M9", 214.080, 136.090], ["M9", 214.080, 139.290], ["M9", 270.080, 76.490], ["M9", 270.080, 79.690], ["M9", 270.080, 82.890], ["M9", 270.080, 86.090], ["M9", 270.080, 89.290], ["M9", 262.080, 76.490], ["M9", 262.080, 79.690], ["M9", 262.080, 82.890], ["M9", 262.080, 86.090], ["M9", 262.080, 89.290], ["M9", 318.080, 26.490], ["M9", 318.080, 29.690], ["M9", 318.080, 32.890], ["M9", 318.080, 36.090], ["M9", 318.080, 39.290], ["M9", 310.080, 26.490], ["M9", 310.080, 29.690], ["M9", 310.080, 32.890], ["M9", 310.080, 36.090], ["M9", 310.080, 39.290], ["M9", 318.080, 126.490], ["M9", 318.080, 129.690], ["M9", 318.080, 132.890], ["M9", 318.080, 136.090], ["M9", 318.080, 139.290], ["M9", 310.080, 126.490], ["M9", 310.080, 129.690], ["M9", 310.080, 132.890], ["M9", 310.080, 136.090], ["M9", 310.080, 139.290]]
@@ -91,18 +95,21 @@ sources.VSS = [["M9", 18.080, 76.490], ["M9", 18.080, 79.690], ["M9", 18.080, 82
 
 
 # Frozen since release 1.0's final database (the eco variant of make signoff)
-# Placement: the fill cells removed under the nine gates are listed in the run record of the ECO; the gates
-# and the fill put back around them are added cells. Clock tree: the nine gates, the SRAM clock pins that
-# moved from their leaf nets to the gates, and the nets above the leaves that gained a gate.
+# Clock tree exceptions: the nine gates are added clock cells, and each SRAM's clock pin moves from its leaf
+# buffer to its gate. Placement: the 18 fill cells removed under the gates, which the ECO's log lists, are
+# not counted by the check, since fill is put back; the gates and the new fill are added cells.
 [frozen]
 start = "build/flow/results/asap7/belay_ssd/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the ECO adds one clock gate beside each SRAM clock pin, on sites freed by removing the fill cells there"
+except = ["u_tone_banks.u_bank0.u_clock_gate.u_icg", "u_tone_banks.u_bank1.u_clock_gate.u_icg", "u_tone_banks.u_bank2.u_clock_gate.u_icg", "u_tone_banks.u_bank3.u_clock_gate.u_icg", "u_tone_banks.u_bank4.u_clock_gate.u_icg", "u_tone_banks.u_bank5.u_clock_gate.u_icg", "u_tone_banks.u_bank6.u_clock_gate.u_icg", "u_tone_banks.u_bank7.u_clock_gate.u_icg", "u_estimate_port.u_estimate_bank.u_clock_gate.u_icg",
+  "u_tone_banks.u_bank0.u_macro", "u_tone_banks.u_bank1.u_macro", "u_tone_banks.u_bank2.u_macro", "u_tone_banks.u_bank3.u_macro", "u_tone_banks.u_bank4.u_macro", "u_tone_banks.u_bank5.u_macro", "u_tone_banks.u_bank6.u_macro", "u_tone_banks.u_bank7.u_macro", "u_estimate_port.u_estimate_bank.u_macro"]
+reason = "the ECO adds one clock gate in front of each SRAM clock pin, clocked from the net above the SRAM's leaf buffer"
 
-# Full-load power no higher than release 1.0's 94.07 mW (run release_02)
+# Full-load power no higher than release 1.0's 94.07 mW (run release_02), without the 27 mW that the IR drop
+# judgement adds to the SRAMs
 [[goal]]
-figure = "power_mw"
+figure = "full_load_power_mw"
+value = "power_mw - 27.0"
 max = 94.07
 
 # Hand-off views of release 1.1, beside release 1.0's
