@@ -285,8 +285,8 @@ read -r sram_each sram_rest < <(python3 -c \
       "${annotated[$test]}" "${total[$test]}" "${power[$test]}" "${macro[$test]}" "${ratio[$test]}" \
       "${limit[$test]:+${limit[$test]}%}"
   done
-  echo "SRAM Liberty: $sram_energy pJ a clock edge and $sram_leakage mW leakage give $sram_expected mW for each SRAM"
-  echo "SRAMs at full load: $sram_each mW each, $sram_rest mW more than the clock and leakage, from the input pins"
+  echo "SRAM Liberty: $sram_energy pJ a clock edge and $sram_leakage mW leakage give $sram_expected mW for an SRAM clocked in every cycle"
+  echo "SRAMs at full load: $sram_each mW each, $sram_rest mW apart from that (input pins, and the edges that a gated clock skips)"
 } > "$out/summary.rpt"
 cat "$out/summary.rpt"
 
