@@ -15,10 +15,13 @@ SRAM_GATING_ARGS = FLOW_VARIANT=$(SRAM_GATING_VARIANT) ECO_SOURCE_DIR=$(SRAM_GAT
 
 # Insert the gates, route their nets and write the final database, report and GDS of the variant
 sram-gating:
-	rm -f $(addprefix $(SRAM_GATING_RESULTS)/,5_5_sram_gating_edit.def 5_5_sram_gating_changed.txt 6_1_fill.odb \
+	rm -f $(addprefix $(SRAM_GATING_RESULTS)/,5_5_sram_gating_edit.def 5_5_sram_gating_changed.txt \
+	  5_5_sram_gating_patches.txt 6_1_fill.odb \
 	  6_1_fill.sdc 5_route.sdc 6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.sdc)
 	timeout $(SRAM_GATING_TIME_LIMIT) $(MAKE) -f flow/flow.mk $(SRAM_GATING_ARGS) flow-run \
 	  RUN_SCRIPT=$(CURDIR)/eco/sram_gating.tcl RUN_LOG_NAME_STEM=$(SRAM_GATING_LOG)
+	python3 eco/def_patches.py $(SRAM_GATING_RESULTS)/5_5_sram_gating_edit.def \
+	  $(SRAM_GATING_RESULTS)/5_5_sram_gating_patches.txt
 	timeout $(SRAM_GATING_TIME_LIMIT) $(MAKE) -f flow/flow.mk $(SRAM_GATING_ARGS) flow-run \
 	  RUN_SCRIPT=$(CURDIR)/eco/sram_gating_route.tcl RUN_LOG_NAME_STEM=$(SRAM_GATING_LOG)_route
 	cp $(SRAM_GATING_RESULTS)/6_1_fill.sdc $(SRAM_GATING_RESULTS)/5_route.sdc
@@ -37,6 +40,8 @@ sram-gating-trial:
 	timeout 60m $(MAKE) -f flow/flow.mk $(SRAM_GATING_ARGS) FLOW_VARIANT=sram_gating_trial \
 	  NUM_CORES=$(SRAM_GATING_TRIAL_THREADS) ECO_TRIAL_SRAM=$(SRAM_GATING_TRIAL_SRAM) \
 	  flow-run RUN_SCRIPT=$(CURDIR)/eco/sram_gating.tcl RUN_LOG_NAME_STEM=sram_gating_trial
+	python3 eco/def_patches.py build/flow/results/asap7/belay_ssd/sram_gating_trial/5_5_sram_gating_edit.def \
+	  build/flow/results/asap7/belay_ssd/sram_gating_trial/5_5_sram_gating_patches.txt
 	timeout 60m $(MAKE) -f flow/flow.mk $(SRAM_GATING_ARGS) FLOW_VARIANT=sram_gating_trial \
 	  NUM_CORES=$(SRAM_GATING_TRIAL_THREADS) flow-run RUN_SCRIPT=$(CURDIR)/eco/sram_gating_route.tcl \
 	  RUN_LOG_NAME_STEM=sram_gating_trial_route

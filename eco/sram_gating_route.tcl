@@ -38,7 +38,72 @@ if {[lsort $unwired] ne [lsort $changed]} {
 }
 report_memory loaded
 
-# Hold every other routed net as special wiring, which the detailed router keeps and skips in pin access
+# Read the patch rectangles of the routed nets, which the wire path walk below does not return
+set patches [dict create]
+set handle [open $::env(RESULTS_DIR)/5_5_sram_gating_patches.txt]
+while {[gets $handle line] >= 0} {
+  lassign $line name layer x1 y1 x2 y2
+  dict lappend patches $name [list $layer $x1 $y1 $x2 $y2]
+}
+close $handle
+puts "eco: patches of [dict size $patches] nets read"
+
+# Give each shape of a net's wiring, patches included, as a layer name and a box
+proc wire_shapes {net} {
+  set shapes {}
+  set path [odb::dbWirePath]
+  set segment [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  $walker begin [$net getWire]
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $segment]} {
+      set shape [odb::dbWirePathShape_shape_get $segment]
+      if {[odb::dbShape_isVia $shape]} {
+        continue
+      }
+      set box [odb::dbShape_getBox $shape]
+      lappend shapes [list [[odb::dbShape_getTechLayer $shape] getName] {*}[lmap side {xMin yMin xMax yMax} {odb::Rect_$side $box}]]
+    }
+  }
+  if {[dict exists $::patches [$net getName]]} {
+    lappend shapes {*}[dict get $::patches [$net getName]]
+  }
+  return $shapes
+}
+
+# Route again every net whose wiring crosses a new gate on M1 or M2, where the gate has shapes of its own:
+# held as it was, such a wire shorts to the gate
+set crossing {}
+foreach gate [$block getInsts] {
+  if {![string match *.u_clock_gate.u_icg [$gate getName]]} {
+    continue
+  }
+  set gate_box [$gate getBBox]
+  set margin 2000
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    lassign [lmap side {xMin yMin xMax yMax} {odb::Rect_$side [$net getTermBBox]}] x1 y1 x2 y2
+    if {$x1 > [$gate_box xMax] + $margin || $x2 < [$gate_box xMin] - $margin
+        || $y1 > [$gate_box yMax] + $margin || $y2 < [$gate_box yMin] - $margin} {
+      continue
+    }
+    foreach shape [wire_shapes $net] {
+      lassign $shape layer x1 y1 x2 y2
+      if {$layer in {M1 M2} && $x1 < [$gate_box xMax] && $x2 > [$gate_box xMin]
+          && $y1 < [$gate_box yMax] && $y2 > [$gate_box yMin]} {
+        odb::dbWire_destroy [$net getWire]
+        lappend crossing [$net getName]
+        break
+      }
+    }
+  }
+}
+puts "eco: [llength $crossing] nets cross a new gate on M1 or M2 and are routed again: $crossing"
+
+# Hold every other routed net as special wiring, patches included, which the detailed router keeps and skips
+# in pin access
 proc hold_net {net} {
   set special [odb::dbSWire_create $net ROUTED]
   set path [odb::dbWirePath]
@@ -62,6 +127,13 @@ proc hold_net {net} {
       }
       set point [odb::dbWirePathShape_point_get $segment]
       odb::dbSBox_create $special $via [odb::Point_getX $point] [odb::Point_getY $point] COREWIRE
+    }
+  }
+  if {[dict exists $::patches [$net getName]]} {
+    foreach patch [dict get $::patches [$net getName]] {
+      lassign $patch layer x1 y1 x2 y2
+      set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+      odb::dbSBox_create $special [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 COREWIRE $direction
     }
   }
   $net setSpecial

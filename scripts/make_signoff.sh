@@ -110,10 +110,13 @@ wait $gating_signoff_pid
     grep -E "^eco: " "$eco_log"
     grep -E "Number of violations = " "$eco_log" | tail -n 1 | sed 's/^.*Number/eco detailed route: number/'
   fi
-  gating_log=build/flow/logs/asap7/belay_ssd/sram_gating/5_5_sram_gating.log
-  if [ -f "$gating_log" ]; then
-    grep -E "^eco: " "$gating_log" | grep -v "^eco:   " | cut -c1-200
-    grep -E "Number of violations = " "$gating_log" | tail -n 1 | sed 's/^.*Number/sram_gating detailed route: number/'
+  gating_logs=build/flow/logs/asap7/belay_ssd/sram_gating
+  for gating_log in "$gating_logs/5_5_sram_gating.log" "$gating_logs/5_5_sram_gating_route.log"; do
+    [ -f "$gating_log" ] && grep -E "^eco: " "$gating_log" | grep -v "^eco:   " | cut -c1-200
+  done
+  if [ -f "$gating_logs/5_5_sram_gating_route.log" ]; then
+    grep -E "Number of violations = " "$gating_logs/5_5_sram_gating_route.log" | tail -n 1 \
+      | sed 's/^.*Number/sram_gating detailed route: number/'
   fi
   exit $rc
 } | tee "$out/summary.txt"

@@ -3,10 +3,14 @@ include = "signoff/belay_ssd_sram_gating.limits.toml"
 design = "eco/sram_gating.json"
 patience = 4
 
+# The layout variant to judge: sram_gating, as make sram-gating writes it (-D variant=NAME for another)
+[vars]
+variant = "sram_gating"
+
 [files]
 synth = "build/flow/results/asap7/belay_ssd/sram_gating/1_2_yosys.v"
-odb = "build/flow/results/asap7/belay_ssd/sram_gating/6_final.odb"
-gds = "build/flow/results/asap7/belay_ssd/sram_gating/6_final.gds"
+odb = "build/flow/results/asap7/belay_ssd/$variant/6_final.odb"
+gds = "build/flow/results/asap7/belay_ssd/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
