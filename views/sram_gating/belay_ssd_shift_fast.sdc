@@ -3,7 +3,7 @@
 
 # Clock arrivals, in ps, at the register nearest the mean arrival of the clock's registers
 # Measured at this corner with the extracted parasitics and the derates below, early and late.
-set early(clk) 225.6
+set early(clk) 225.7
 set late(clk) 258.0
 set early(pclk) 91.3
 set late(pclk) 104.2

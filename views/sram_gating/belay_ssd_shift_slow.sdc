@@ -3,8 +3,8 @@
 
 # Clock arrivals, in ps, at the register nearest the mean arrival of the clock's registers
 # Measured at this corner with the extracted parasitics and the derates below, early and late.
-set early(clk) 379.2
-set late(clk) 436.7
+set early(clk) 379.8
+set late(clk) 436.3
 set early(pclk) 156.1
 set late(pclk) 179.4
 
