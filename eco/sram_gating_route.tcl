@@ -48,9 +48,10 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "eco: patches of [dict size $patches] nets read"
 
-# Give each shape of a net's wiring, patches included, as a layer name and a box
-proc wire_shapes {net} {
+# Give a net's wiring as its shapes (layer name and box, patches included) and its vias (via and place)
+proc wire_parts {net} {
   set shapes {}
+  set vias {}
   set path [odb::dbWirePath]
   set segment [odb::dbWirePathShape]
   set walker [odb::dbWirePathItr]
@@ -59,16 +60,23 @@ proc wire_shapes {net} {
     while {[$walker getNextShape $segment]} {
       set shape [odb::dbWirePathShape_shape_get $segment]
       if {[odb::dbShape_isVia $shape]} {
-        continue
+        set via [odb::dbShape_getTechVia $shape]
+        if {$via eq "NULL"} {
+          set via [odb::dbShape_getVia $shape]
+        }
+        set point [odb::dbWirePathShape_point_get $segment]
+        lappend vias [list $via [odb::Point_getX $point] [odb::Point_getY $point]]
+      } else {
+        set box [odb::dbShape_getBox $shape]
+        lappend shapes [list [[odb::dbShape_getTechLayer $shape] getName] \
+          {*}[lmap side {xMin yMin xMax yMax} {odb::Rect_$side $box}]]
       }
-      set box [odb::dbShape_getBox $shape]
-      lappend shapes [list [[odb::dbShape_getTechLayer $shape] getName] {*}[lmap side {xMin yMin xMax yMax} {odb::Rect_$side $box}]]
     }
   }
   if {[dict exists $::patches [$net getName]]} {
     lappend shapes {*}[dict get $::patches [$net getName]]
   }
-  return $shapes
+  return [list $shapes $vias]
 }
 
 # Route again every net whose wiring crosses a new gate on M1 or M2, where the gate has shapes of its own:
@@ -89,7 +97,7 @@ foreach gate [$block getInsts] {
         || $y1 > [$gate_box yMax] + $margin || $y2 < [$gate_box yMin] - $margin} {
       continue
     }
-    foreach shape [wire_shapes $net] {
+    foreach shape [lindex [wire_parts $net] 0] {
       lassign $shape layer x1 y1 x2 y2
       if {$layer in {M1 M2} && $x1 < [$gate_box xMax] && $x2 > [$gate_box xMin]
           && $y1 < [$gate_box yMax] && $y2 > [$gate_box yMin]} {
@@ -106,35 +114,14 @@ puts "eco: [llength $crossing] nets cross a new gate on M1 or M2 and are routed 
 # in pin access
 proc hold_net {net} {
   set special [odb::dbSWire_create $net ROUTED]
-  set path [odb::dbWirePath]
-  set segment [odb::dbWirePathShape]
-  set walker [odb::dbWirePathItr]
-  $walker begin [$net getWire]
-  while {[$walker getNextPath $path]} {
-    while {[$walker getNextShape $segment]} {
-      set shape [odb::dbWirePathShape_shape_get $segment]
-      if {![odb::dbShape_isVia $shape]} {
-        set box [odb::dbShape_getBox $shape]
-        set corners [lmap side {xMin yMin xMax yMax} {odb::Rect_$side $box}]
-        set horizontal [expr {[odb::Rect_dx $box] >= [odb::Rect_dy $box]}]
-        odb::dbSBox_create $special [odb::dbShape_getTechLayer $shape] {*}$corners COREWIRE \
-          [expr {$horizontal ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
-        continue
-      }
-      set via [odb::dbShape_getTechVia $shape]
-      if {$via eq "NULL"} {
-        set via [odb::dbShape_getVia $shape]
-      }
-      set point [odb::dbWirePathShape_point_get $segment]
-      odb::dbSBox_create $special $via [odb::Point_getX $point] [odb::Point_getY $point] COREWIRE
-    }
+  lassign [wire_parts $net] shapes vias
+  foreach shape $shapes {
+    lassign $shape layer x1 y1 x2 y2
+    set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+    odb::dbSBox_create $special [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 COREWIRE $direction
   }
-  if {[dict exists $::patches [$net getName]]} {
-    foreach patch [dict get $::patches [$net getName]] {
-      lassign $patch layer x1 y1 x2 y2
-      set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
-      odb::dbSBox_create $special [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 COREWIRE $direction
-    }
+  foreach placed $vias {
+    odb::dbSBox_create $special {*}$placed COREWIRE
   }
   $net setSpecial
   $net clearGuides
