@@ -47,9 +47,14 @@ The route session now detaches each held net's wiring before the route and attac
 afterwards (``dbWire::detach`` and ``attach``), and trial 3 passed. Trial 2 is the case in which
 the wiring check was seen to fail on a real fault.
 
+A fourth trial ran the route session again after run sram_gating_02 had added the wires' patch
+rectangles to the held wiring and the rerouting of nets that cross a new gate: two nets crossed the
+gate and were routed with the five changed ones, 69 violations after the first pass and 0 at the
+end, every net wired, peak 7.4 GB.
+
 Choice
 ======
 
 The route of a few nets needs 6.5 GB on 4 threads. The ECO routes its 39 changed nets in the
-same way on 8 threads, which leaves room beside it on the 48 GB machine; its route peaked at
-13.9 GB (run sram_gating_02).
+same way on 8 threads, which leaves room beside it on the 48 GB machine; its routes peaked at
+13.9 GB and 17.4 GB (run sram_gating_02).
