@@ -189,8 +189,8 @@ the first access after reset, and scan shift with the test enable on ``scan_en``
      - serious
      - A trial route of one gate's nets first, with the swap file off. The route runs in a session
        read from DEF, every unchanged net held as special wiring with its own wiring detached.
-     - Run sram_gating_01 (three trials, 6.5 GB on 4 threads) and run sram_gating_02 (13.9 GB on
-       8 threads, no swap file)
+     - Run sram_gating_01 (four trials; the third, 6.5 GB on 4 threads, chose the method) and run
+       sram_gating_02 (13.9 and 17.4 GB on 8 threads, no swap file)
    * - E2
      - Every empty site of the final database holds a fill cell, and a resized cell would push its
        neighbours, so there is no site for a gate under a frozen placement.

@@ -306,3 +306,60 @@ Not covered by it:
   empty build folder and was stopped in its sign-off step; the second, in the same clone at the
   same commit with no file changed, kept the stages and gave the verdict. *Belay-SSD release
   notes* say what the release contains.
+
+
+Release 1.1
+===========
+
+Release 1.1 gates the clock of each SRAM with that SRAM's registered chip enable, as a functional
+ECO on release 1.0's final database. Nine clock gates stand beside the SRAM clock pins, and
+nothing else in the layout moved. The SRAMs then draw clock power only in the cycles in which they
+are accessed, which takes the idle workload from 33.5 mW to 6.6 mW. The figures of this section
+come from run sram_gating_02 and its sign-off signoff_09 (SIGNOFF PASS), which judged the ECO's
+second route; release 1.1 has had no release run yet.
+
+What changes for you
+--------------------
+
+- Ports, pins, pin order, outline and the supply pins are those of release 1.0, and the
+  ``frozen`` check of the ECO's sign-off holds them equal. The interface is unchanged.
+- Each gate takes its clock from the net above the SRAM's leaf buffer, and the ECO script chose
+  each gate's drive and Vt flavour so that the SRAM clock arrives no later, and at most 40 ps
+  earlier, than in release 1.0. The mean clock arrival that your tree must balance to is:
+
+  =====  ============  ============  ============
+  Clock  SS (ps)       TT (ps)       FF (ps)
+  =====  ============  ============  ============
+  clk    408.0         302.2         241.9
+  pclk   169.4         124.9         99.5
+  =====  ============  ============  ============
+
+- Power and supply current at 0.7 V, on the ECO's final netlist with its extraction at the
+  typical corner, over the same windows as release 1.0 (run sram_gating_02, ``make check-power``).
+  SRAM figures rest on the fakeram abstract model and are estimates.
+
+  ==============  ===========  ===========  ===========  ==============  ==============
+  Workload        Total (mW)   Cells (mW)   SRAMs (mW)   Current (mA)    Release 1.0
+                                                                         total (mW)
+  ==============  ===========  ===========  ===========  ==============  ==============
+  Full load       78.0         65.9         12.1         111             94.0
+  One antenna     56.0         43.1         12.9         80              71.2
+  Idle            6.6          5.4          1.2          9               33.5
+  ==============  ===========  ===========  ===========  ==============  ==============
+
+- The static IR drop is still judged with each SRAM at 3 mW or more: sign-off adds 3 mW to each
+  SRAM's own power, so its full-load figure for the drop is the block's power plus 27 mW (105.0
+  mW, about 4.35 mW for each SRAM). With the bump feed of section "Supply feed", sign-off
+  signoff_09 read 1.05% on VDD (7.32 mV) and 1.20% on VSS (8.39 mV).
+- Hold: sign-off signoff_09 reads +27.3, +13.2 and +0.2 ps of hold slack at SS, TT and FF in both
+  modes (release 1.0: +33.4, +21.0 and +9.5 ps). The block meets its hold target with almost no
+  margin at FF, so a parent that times the block flat, where hold inside a block can read a few
+  picoseconds worse than alone, may see hold misses inside it at FF; time it flat at FF before
+  tape-out.
+- Scan: each new gate has ``scan_en`` as its test enable, as every other gate of the block. In
+  ``shift`` every SRAM clock therefore runs in every cycle, as in release 1.0, and the SRAMs'
+  contents are not kept through a scan shift. The gates add no scan flop and no port.
+
+The views of release 1.1 are in ``views/sram_gating/`` (``make handoff`` with ``FLOW_VARIANT=sram_gating``,
+``HANDOFF_OUT=build/handoff_sram_gating`` and ``HANDOFF_VIEWS=views/sram_gating``), from the ECO's
+final database of run sram_gating_02, and release 1.0's views in ``views/`` stay as they are.

@@ -4,6 +4,86 @@ Belay-SSD release notes
 
 .. |release_commit| replace:: ``7c73319``
 
+Release 1.1
+===========
+
+Release 1.1 is signed off but not released. Sign-off signoff_09 of run sram_gating_02 gives
+**SIGNOFF PASS** on ``signoff/belay_ssd_sram_gating.toml`` (31 checks passing), and every own
+check passes on its result. The candidate commit is the one that records that run and these notes,
+``9e3d5ce`` with the document commits after it; it becomes the release commit only once the release
+run below passes. It gates the clock of each of the nine SRAMs with that SRAM's
+registered chip enable, as a functional ECO on release 1.0's final database, so that an SRAM draws
+clock power only in the cycles in which it is accessed. Ports, registers, scan chains, latency and
+throughput are those of release 1.0, and nothing of release 1.0's layout moved.
+
+Contents
+--------
+
+=================================  ============================================================
+Item                               Content
+=================================  ============================================================
+RTL change                         ``eco/sram_gating.patch``, applied by ``make eco-rtl`` to a
+                                   copy of ``rtl/``; ``rtl/``, ``tb/`` and ``tests/cases/`` are
+                                   release 1.0's and unchanged
+ECO scripts                        ``eco/sram_gating.tcl`` (gates, polarity and arrival checks)
+                                   and ``eco/sram_gating_route.tcl`` (route of the changed
+                                   nets), run by ``make sram-gating``
+Sign-off configuration             ``signoff/belay_ssd_sram_gating.toml``, with the locked
+                                   limits of release 1.0, a ``[frozen]`` table and the ECO's
+                                   own targets
+Hand-off views                     ``views/sram_gating/``: LEF, Liberty at SS and FF,
+                                   stand-alone constraints of both modes at SS and FF
+Run records                        runs sram_gating_01 (route memory) and sram_gating_02 (the
+                                   ECO and its sign-off)
+=================================  ============================================================
+
+Measured results
+----------------
+
+=================================================  ==========================  ==========================
+Target (specification)                             Release 1.0 (release_02)    Release 1.1 (signoff_09)
+=================================================  ==========================  ==========================
+Setup slack at SS, ``func`` / ``shift`` (ps)       +21.5 / +1,413.7            +21.5 / +1,413.7
+Hold slack at SS / TT / FF, both modes (ps)        +33.4 / +21.0 / +9.5        +27.3 / +13.2 / +0.2
+Worst slew (limit 0.32 ns)                         0.295 ns                    0.295 ns
+Clock-pin slew at TT (limit 60 ps)                 35.4 ps                     35.1 ps
+``clk`` port registers from the mean, SS (limit    26.6 ps                     25.8 ps
+45.2 ps)
+Static IR drop VDD / VSS (limit 3%)                0.93% / 0.90%               1.05% / 1.20%
+Full-load power, typical, extracted (own check)    94.00 mW                    78.02 mW
+Idle power (own check; 1.1 limit 10 mW)            33.45 mW                    6.57 mW
+Idle / one-antenna ratio (limits 15% / 70%)        8.37% / 65.41%              8.21% / 65.39%
+Placed cells, cell area                            145,470, 21,427 um²         145,479, 21,430 um²
+Router violations, ``drc``, ``lvs``                0, pass, pass               0, pass, pass
+Bench occasion (limit 6,400 cycles)                5,992 cycles                5,992 cycles
+=================================================  ==========================  ==========================
+
+Release 1.1's figures come from run sram_gating_02 (sign-off signoff_09 and the own checks on the
+second route); release 1.0's from its release run, run release_02.
+
+Known limitations
+-----------------
+
+- Release 1.1 has no release run yet: ``make signoff`` from a clean checkout with an empty build
+  folder, ``make handoff`` and ``signoff run signoff/belay_ssd_sram_gating.toml --release`` have not
+  run, so the commit named above is a candidate, not a release. Its figures come from run
+  sram_gating_02, which applied the ECO step by step to a copy of release 1.0's release-run build
+  folder.
+- The ECO script's arrival check works on placement estimates; sign-off judges the extracted
+  layout.
+- The testbench cannot see the gating: a gate with its enable tied high passes every bench run.
+  The own power check's idle-total bar and ``equiv`` see it.
+- Hold at FF is +0.2 ps, against +9.5 ps in release 1.0: the target is met with almost no
+  margin, and a parent timing the block flat at FF may read hold misses inside it. The worst hold
+  path of release 1.1 was not traced to its cause.
+- Run sram_gating_02 judged its second route under the scratch variant name ``sram_gating_b``;
+  ``make signoff`` writes the variant ``sram_gating`` with the same scripts, except that the route
+  script's wire walk was rewritten after that route as one walk for shapes and vias (its trial in
+  run sram_gating_01 routed clean), and has not yet run release 1.1's steps as one command.
+- SRAM power figures rest on the fakeram abstract model and are estimates. The static IR drop is
+  judged with 3 mW added to each SRAM's own power.
+- Release 1.0's limitations below hold for release 1.1 too, since its layout is release 1.0's.
+
 Release 1.0
 ===========
 

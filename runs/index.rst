@@ -7,35 +7,39 @@ specification's uncertainty; at global placement it uses placement parasitics an
 comes before any timing repair. Records of the runs that decided something are linked in the first
 column.
 
-============  ==========  ==============  ===============  ===============  =========  ========  =======  =========
-Run           RTL         Stage           WNS (ps)         TNS (ns)         Hold (ps)  Overflow  DRC      Area (um²)
-============  ==========  ==============  ===============  ===============  =========  ========  =======  =========
-place_01_     e2fe0d0     global place    -379.2           -133.9           -13.4      not run   not run  20,816
-place_02_     b446ac8     global place    -186.8           -12.6            -16.2      not run   not run  19,947
-place_02_     b446ac8     placed, repair  -1.5             -0.007           -16.2      not run   not run  19,950
-cts_01_       b446ac8     clock tree      -56.7            not read         -179.5     not run   not run  +4.8%
-signoff_01_   22fe069     clock tree      +0.7             0                +3.7       not run   not run  not read
-signoff_01_   22fe069     global route    +0.8             0                +15.0      0         not run  not read
-signoff_02_   22fe069     clock tree      -12.2            not read         -7.6       not run   not run  not read
-signoff_02_   22fe069     global route    +0.6             0                +15.0      0         not run  not read
-signoff_02_   22fe069     sign-off        -27.2            -0.308           -0.5       0         0        21,771
-closure_01_   27e5e0b     clock tree      +3.3             0                +15.0      not run   not run  not read
-closure_01_   27e5e0b     global route    +5.2             0                +10.8      0         not run  21,520
-closure_01_   27e5e0b     detailed route  not read         not read         not read   0         0        not read
-signoff_03_   27e5e0b     sign-off        +20.8            0                +9.2       0         0        21,337
-signoff_03_   27e5e0b     tree, trial B   -72.3            not read         +15.0      not run   not run  not read
-signoff_03_   27e5e0b     sign-off (04)   +20.8            0                +9.2       0         0        21,337
-signoff_03_   27e5e0b     tree, trial E   +30.6            not read         +15.0      not run   not run  not read
-signoff_03_   27e5e0b     GRT, trial E    +31.6            0                +14.0      0         not run  27,892
-closure_02_   27e5e0b     clock tree      +30.9            0                +15.0      not run   not run  not read
-closure_02_   27e5e0b     global route    +31.4            0                +11.3      0         not run  27,930
-release_01_   27e5e0b     detailed route  not read         not read         not read   0         0        not read
-release_01_   27e5e0b     sign-off (05)   +18.6            0                +9.5       0         0        21,427
-release_01_   27e5e0b     sign-off (06)   +21.5            0                +9.5       0         0        21,427
-release_02_   27e5e0b     clock tree      +30.9            0                +15.0      not run   not run  not read
-release_02_   27e5e0b     detailed route  not read         not read         not read   0         0        not read
-release_02_   27e5e0b     sign-off (rel)  +21.5            0                +9.5       0         0        21,427
-============  ==========  ==============  ===============  ===============  =========  ========  =======  =========
+===============  ===========  ==============  ========  ========  =========  ========  =======  ==========
+Run              RTL          Stage           WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC      Area (um²)
+===============  ===========  ==============  ========  ========  =========  ========  =======  ==========
+place_01_        e2fe0d0      global place    -379.2    -133.9    -13.4      not run   not run  20,816
+place_02_        b446ac8      global place    -186.8    -12.6     -16.2      not run   not run  19,947
+place_02_        b446ac8      placed, repair  -1.5      -0.007    -16.2      not run   not run  19,950
+cts_01_          b446ac8      clock tree      -56.7     not read  -179.5     not run   not run  +4.8%
+signoff_01_      22fe069      clock tree      +0.7      0         +3.7       not run   not run  not read
+signoff_01_      22fe069      global route    +0.8      0         +15.0      0         not run  not read
+signoff_02_      22fe069      clock tree      -12.2     not read  -7.6       not run   not run  not read
+signoff_02_      22fe069      global route    +0.6      0         +15.0      0         not run  not read
+signoff_02_      22fe069      sign-off        -27.2     -0.308    -0.5       0         0        21,771
+closure_01_      27e5e0b      clock tree      +3.3      0         +15.0      not run   not run  not read
+closure_01_      27e5e0b      global route    +5.2      0         +10.8      0         not run  21,520
+closure_01_      27e5e0b      detailed route  not read  not read  not read   0         0        not read
+signoff_03_      27e5e0b      sign-off        +20.8     0         +9.2       0         0        21,337
+signoff_03_      27e5e0b      tree, trial B   -72.3     not read  +15.0      not run   not run  not read
+signoff_03_      27e5e0b      sign-off (04)   +20.8     0         +9.2       0         0        21,337
+signoff_03_      27e5e0b      tree, trial E   +30.6     not read  +15.0      not run   not run  not read
+signoff_03_      27e5e0b      GRT, trial E    +31.6     0         +14.0      0         not run  27,892
+closure_02_      27e5e0b      clock tree      +30.9     0         +15.0      not run   not run  not read
+closure_02_      27e5e0b      global route    +31.4     0         +11.3      0         not run  27,930
+release_01_      27e5e0b      detailed route  not read  not read  not read   0         0        not read
+release_01_      27e5e0b      sign-off (05)   +18.6     0         +9.5       0         0        21,427
+release_01_      27e5e0b      sign-off (06)   +21.5     0         +9.5       0         0        21,427
+release_02_      27e5e0b      clock tree      +30.9     0         +15.0      not run   not run  not read
+release_02_      27e5e0b      detailed route  not read  not read  not read   0         0        not read
+release_02_      27e5e0b      sign-off (rel)  +21.5     0         +9.5       0         0        21,427
+sram_gating_01_  ECO 32fd49b  route trial 3   not read  not read  not read   0         0        not read
+sram_gating_02_  ECO 32fd49b  sign-off (08)   not read  not read  not read   0         fail     not read
+sram_gating_02_  ECO 03fc707  sign-off (09)   +21.5     0         +0.2       0         0        21,430
+release_03_      27e5e0b      begun           not read  not read  not read   not run   not run  not read
+===============  ===========  ==============  ========  ========  =========  ========  =======  ==========
 
 .. _place_01: place_01.rst
 .. _place_02: place_02.rst
@@ -63,6 +67,9 @@ the flow's own last report of that stage is not written, and its area includes t
 .. _closure_02: closure_02.rst
 .. _release_01: release_01.rst
 .. _release_02: release_02.rst
+.. _sram_gating_01: sram_gating_01.rst
+.. _sram_gating_02: sram_gating_02.rst
+.. _release_03: release_03.rst
 
 Runs signoff_03 and signoff_04 (row "sign-off (04)") judged the layout of run closure_01, the
 second on its ECO variant; both are recorded in signoff_03_. The "tree, trial B" row is the tree
@@ -79,6 +86,13 @@ Run release_02 is the release run from an empty build folder at ``7c73319``; its
 flow's own report, equal to closure_02's, its detailed-route row the router's own count, and its
 "sign-off (rel)" row the release sign-off (``--release``, SIGNOFF PASS), whose figures equal
 signoff_06's. The run spanned two working sessions; its record says how.
+Run sram_gating_02 applied release 1.1's ECO (RTL column: the commit of the ECO scripts) to
+release 1.0's final database of run release_02. Its "sign-off (08)" row judged the first route
+and failed on four shorts and one M4 spacing marker (it was stopped in its ``routing`` check, so
+its other rows were not read); the "sign-off (09)" row judged the second route: SIGNOFF PASS.
+The route-trial row of run sram_gating_01 is its third trial, the one that chose the route method.
+Run release_03 is the release run of release 1.1 from an empty build folder at ``9e3d5ce``; its
+record says how far it got.
 
 RTL freeze
 ==========

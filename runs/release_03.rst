@@ -1,0 +1,30 @@
+==========================================================
+Run release_03: the release run of Release 1.1 (begun)
+==========================================================
+
+Run release_03 is the release run of Release 1.1: a clean clone of commit ``9e3d5ce`` with an
+empty build folder, on a machine whose build cache was empty (no stage of earlier runs was
+kept), running::
+
+   make signoff THREADS=12
+
+which rebuilds release 1.0's layout from the RTL, runs its ECO stage, applies release 1.1's ECO
+(``make eco-rtl``, ``make eco-synth``, ``make sram-gating``), writes the hand-off views of both
+and signs both off side by side with the own checks. ``make handoff`` with the ECO variant's
+settings and ``signoff run signoff/belay_ssd_sram_gating.toml --release`` follow as runs of their
+own. A 40 GB swap file was on, since release 1.0's detailed routing needs more than the machine's
+48 GB (run release_02).
+
+Status
+======
+
+The run began at 14:14. Beside it, a dry run of CI on a clean clone of the same commit with an
+empty home folder passed (``ci: 7 passed, 0 failed``, 26.5 minutes, slower than its usual 20 to
+25 since it shared the machine with this run's synthesis and placement). Stage times so far (flow
+logs' elapsed times): synthesis 9.6 minutes (release_01's machine: 7.0), floorplan 2.0 (0.6),
+the first global placement 3.1, pin placement 0.5, global placement 25.7, resizing 2.1 and
+detailed placement 2.4 (placement 33.9 minutes in all; release_01's machine: 20.5). At 15:13 the
+run was in the clock tree stage, with no swap in use.
+
+Nothing of this run has judged release 1.1 yet: the README and the release notes give release
+1.1's figures from run sram_gating_02, and release 1.1 is not released.

@@ -28,18 +28,28 @@ list is empty, and every figure equals the recorded sign-off signoff_06's. The r
 working sessions: the first invocation built every stage and its sign-off step was stopped by the
 end of the session with no verdict; the second, in the same clone at the same commit with no
 file changed, kept the stages, ran the ECO stage, views and own checks again with the same
-results, and gave the verdict. The release notes name `7c73319` as the release commit; the commits
-after it change only documents and run records.
+results, and gave the verdict. The release notes name `7c73319` as the release commit.
 
-The layout is the current flow's: run closure_02 took an empty build folder through global route,
-and run release_01 continued from its stage results through detailed route (0 violations), the ECO
-stage, the views and sign-off signoff_06 (SIGNOFF PASS, written to `runs/signoff.csv` with
-`--record`), after its first sign-off, signoff_05, had failed on two faults of the ECO stage, which
-were fixed: its Vt swap through `repair_timing` left one cell's five nets without wiring, and two
-pins stayed 2.5 and 11.7 ps over the slew limit at SS. The ECO stage now makes its swaps
-directly, speeds up the drivers of pins near the slew limit and stops if any net has lost its
-wiring. Run release_02 rebuilt the same layout from an empty folder, stage by stage with the same
-figures.
+**Release 1.1 adds SRAM clock gating and is signed off (SIGNOFF PASS in sign-off signoff_09) but not released.** It is a functional ECO on release
+1.0's final database: the RTL change is `eco/sram_gating.patch`, which make applies to a copy of
+`rtl/` (`make eco-rtl`, `make eco-synth`), and `eco/sram_gating.tcl` with
+`eco/sram_gating_route.tcl` (`make sram-gating`) place one clock gate beside each SRAM clock pin
+and route its 39 changed nets, with nothing of release 1.0 moved. Run
+[sram_gating_02](runs/sram_gating_02.rst) ran the ECO on the database of release 1.0's release
+run and signed it off with `signoff/belay_ssd_sram_gating.toml`: **SIGNOFF PASS**, 31 checks passing and none failing (antenna, levels and record not applicable), with every own check passing on the same layout. Idle power falls
+from 33.45 mW to 6.57 mW, full load from 94.00 mW to 78.02 mW (own power check, typical corner).
+Run [sram_gating_01](runs/sram_gating_01.rst) measured the route's memory first (6.5 GB for one
+gate's nets). The release run of release 1.1, `make signoff` from a clean checkout with an empty
+build folder (release 1.0 rebuilt, the ECO, both sign-offs), then `make handoff` and `signoff run
+signoff/belay_ssd_sram_gating.toml --release`, has not finished: run
+[release_03](runs/release_03.rst) began it at `9e3d5ce` and was still rebuilding release 1.0's
+layout when this README was written, so release 1.1 is not released.
+
+The layout of release 1.0 is the current flow's: run closure_02 took an empty build folder through
+global route, and run release_01 continued from its stage results through detailed route (0
+violations), the ECO stage, the views and sign-off signoff_06 (SIGNOFF PASS, written to
+`runs/signoff.csv` with `--record`). Run release_02 rebuilt the same layout from an empty folder,
+stage by stage with the same figures.
 
 Closed: specification, interface and review documents; bit-exact model and cases; full RTL at 16
 lanes, frozen at `22fe069` with the one recorded change since; the self-checking bench with mutants
@@ -47,10 +57,42 @@ and coverage in CI; constraints for both modes; floorplan, power grid, scan, rou
 GDS, DRC and LVS; setup, hold, slew and the clock tree at every corner; `make signoff` with every
 own check passing; `make handoff` with stand-alone constraints and the views committed from the
 signed-off layout, which `signoff`'s `rebuilt` check holds equal; power reports of the three
-workloads, with `signoff`'s power and the own check's in agreement (0.1%) since both count the
-workload's window; integration notes; the release run with `--release`.
+workloads; integration notes; release 1.0's release run with `--release`. For release 1.1: the
+RTL patch and its function checks (bench, mutants, coverage on the patched copy), the ECO script
+with its polarity, arrival and wiring checks and their faults, the recorded sign-off, the views
+in `views/sram_gating/`, power reports, integration and release notes, and the review items E1
+to E5.
 
 Open, and known weaknesses:
+- Release 1.1 is not released. Its release run, `make signoff` from a clean checkout with an
+  empty build folder (release 1.0 rebuilt, both ECOs, both sign-offs side by side), then `make
+  handoff` and `signoff run signoff/belay_ssd_sram_gating.toml --release`, began as run
+  release_03 at `9e3d5ce` and has not finished; from an empty folder it needs more than one
+  working session, and it goes on only if its build folder outlives the session.
+- Release 1.1's hold slack at FF is +0.2 ps (release 1.0: +9.5 ps). It meets the target with
+  almost no margin, so a parent that times the block flat at FF may read hold misses inside it.
+  The worst hold path was not traced to its cause; the ECO script's arrival check allows a new
+  gate to bring an SRAM clock up to 40 ps earlier (14.3 ps at most in the run), which makes that
+  SRAM's read data arrive earlier at the registers it feeds, and this was not checked against the
+  worst path. `make signoff`'s release 1.1 steps have not
+  run as one command either: run sram_gating_02 ran the same make targets and scripts step by
+  step, on a copy of release 1.0's release-run build folder, and judged the second route under the
+  scratch variant name `sram_gating_b`.
+- The ECO's arrival check compares SRAM clock arrivals on placement estimates, not on extraction;
+  sign-off then judges the extracted layout.
+- The bench, mutants and coverage cannot see the gating itself: a gate whose enable is tied high
+  behaves as release 1.0 and passes them. The own power check's idle-total bar sees it (it fails at
+  33.45 mW on release 1.0's layout), and so does `equiv`; the fault that bypasses the nine gates
+  (`ungated_srams`) runs only with `--release`.
+- With gated clocks the fakeram model holds its read data through cycles without an access, where
+  release 1.0 read unknown data, so a read in a wrong cycle now shows only if the held value
+  differs.
+- Synthesis of the patched RTL gives 458 fewer cells than release 1.0's synthesis, with the same
+  flops; `equiv` proves the ECO's netlist against it, and the cause was not looked into.
+- The ECO's route holds the unchanged nets as special wiring. In this OpenROAD the detailed router
+  clears the wiring of such nets as it writes its result, and the database's wire path walk does
+  not return patch rectangles, so the route script detaches the wiring during the route and reads
+  the patches from the DEF (run sram_gating_02).
 - `make signoff` from an empty build folder does not finish within one eight-hour working session
   on a machine that loses processor time to its host: run release_02 needed about 7.3 hours to its
   sign-off step with 20% of the time lost, and the sign-off with `--release` 85 minutes more. On
@@ -81,33 +123,37 @@ Open, and known weaknesses:
 
 ## Targets and measured results
 
-Figures come from the release run [release_02](runs/release_02.rst) (`make signoff` with
-`--release` at commit `7c73319` from an empty build folder, on the ECO variant of its layout),
-unless the last column names another source; each equals the recorded sign-off signoff_06's
-(run [release_01](runs/release_01.rst)). [bench_02](runs/bench_02.rst) explains the mutant survivors.
+Release 1.0's figures come from its release run [release_02](runs/release_02.rst) (`make signoff`
+with `--release` at commit `7c73319` from an empty build folder, on the ECO variant of its
+layout); each equals the recorded sign-off signoff_06's (run [release_01](runs/release_01.rst)).
+Release 1.1's come from run [sram_gating_02](runs/sram_gating_02.rst), sign-off signoff_09
+(`signoff run signoff/belay_ssd_sram_gating.toml -D variant=sram_gating_b --record`) and the own
+checks on the same layout; it is not a release run. [bench_02](runs/bench_02.rst) explains the
+mutant survivors.
 
-| Target (specification) | Measured | Where |
-|---|---|---|
-| Core clock 1105.92 MHz (904.2 ps), setup at SS with 5% OCV and 27 ps uncertainty | +21.5 ps in `func` at SS (+157.9 ps at TT, +211.8 ps at FF); `shift` +1,413.7 ps | `signoff`, slack (pass) |
-| Hold at SS, TT and FF, 8 ps uncertainty | +33.4, +21.0 and +9.5 ps in both modes | `signoff`, slack (pass) |
-| Slew at most 0.32 ns | 0 pins over at SS, TT and FF (worst 0.295 ns at SS) | `signoff`, electrical (pass) |
-| Clock tree: clock slew at TT at most 60 ps, port registers within 5% of the period (45.2 ps) from the mean | worst clock-pin slew 35.4 ps at TT; port registers of `clk` within 26.6, 20.1 and 16.9 ps at SS, TT and FF; skew 82.7 ps and latency 407.3 ps on `clk` at SS | `signoff`, clocks (pass) |
-| Routing on M2 to M7 | 0 overflow; detailed route ends with 0 violations (33,877 after its first pass); `routing` (no open, short or rule violation), `drc` (0 judged markers on the 113 of 561 windows that `signoff` drew; 112,656 markers in 17 rules that stock blocks break too are not judged) and `lvs` pass | `signoff` |
-| Static IR drop at most 3% per rail | 0.93% on VDD (6.5 mV) and 0.90% on VSS (6.3 mV) | `signoff`, ir (pass) |
-| Full-load occasion within 6,400 cycles | 5,992 cycles (`FIGURE occasion_cycles`) | bench `test=workload` |
-| About 48,000 placed cells (plan) | 134,864 synthesized, 145,470 placed; planned size corrected (specification, "Size") | `signoff`, size |
-| 53% utilization, 2:1 core | 52.2% of a 327.24 x 163.62 um core; die 54,608 um2, at most 54,700 | `signoff`, goals; `make floorplan-check` |
-| Nine 256x64 SRAMs, at least 6,320 um2 of macros | 6,320.2 um2, R0 and MY only | `make floorplan-check` |
-| Pin sides, bus band, signal layers M2 to M7, supply pins on M9 | all pass on the final database | `make floorplan-check` |
-| Full scan, 16 chains | 16 chains (15 of 1,278 or 1,279 flops on clk, 1 of 71 on pclk); every chain shifts through its length in the final netlist | `make floorplan-check`, `make check-scan` |
-| At least 90% of flops behind clock gates | 99.01% | `make check-gating` |
-| SLVT at most 32% of cells | 11.50% of 145,470 cells | `make check-vt` |
-| Disabled antenna's datapath does not toggle | 0 toggles of antenna-1 signals (RTL activity) | `make isolation` |
-| No control output unknown after reset | pass (Icarus, four-state, RTL, first jobs with antenna 1 off) | `make check-xprop` |
-| Idle at most 15%, one antenna at most 70% of full-load cell power | 8.37% idle and 65.41% one antenna, final netlist, extracted parasitics, typical corner (94.0 mW full load, 28.0 mW of it in SRAMs; `signoff` reads 94.07 mW over the same window) | `make check-power` |
-| Port budgets, exceptions, constraints | `sdc`, `constrained` and `exceptions` pass in both modes | `signoff` |
-| Hand-off views equal a fresh build | `rebuilt` pass (LEF, Liberty at SS and FF, stand-alone constraints of both modes) | `signoff` |
-| Bench, mutants, coverage | bench runs pass on RTL and on both netlists; mutants 29 of 30 and 17 of 20; 98.9% of lines and 98.8% of branches | `signoff` |
+| Target (specification) | Release 1.0 | Release 1.1 | Where |
+|---|---|---|---|
+| Core clock 1105.92 MHz (904.2 ps), setup at SS with 5% OCV and 27 ps uncertainty | +21.5 ps in `func` at SS (+157.9 ps at TT, +211.8 ps at FF); `shift` +1,413.7 ps | +21.5 ps in `func` at SS (+157.3 ps at TT, +211.1 ps at FF); `shift` +1,413.7 ps | `signoff`, slack |
+| Hold at SS, TT and FF, 8 ps uncertainty | +33.4, +21.0 and +9.5 ps in both modes | +27.3, +13.2 and **+0.2 ps** in both modes (FF has almost no margin) | `signoff`, slack |
+| Slew at most 0.32 ns | 0 pins over (worst 0.295 ns at SS) | 0 pins over (worst 0.295 ns at SS) | `signoff`, electrical |
+| Clock tree: clock slew at TT at most 60 ps, port registers within 5% of the period (45.2 ps) from the mean | clock-pin slew 35.4 ps at TT; port registers of `clk` within 26.6, 20.1 and 16.9 ps at SS, TT and FF; skew 82.7 ps, latency 407.3 ps at SS | clock-pin slew 35.1 ps at TT; port registers of `clk` within 25.8, 19.4 and 16.2 ps; skew 82.7 ps, latency 408.0 ps at SS | `signoff`, clocks |
+| Routing on M2 to M7 | 0 overflow, 0 router violations; `routing`, `drc` (113 of 561 windows) and `lvs` pass | 0 router violations after the ECO route; `routing`, `drc` (113 of 561 windows) and `lvs` pass | `signoff` |
+| Static IR drop at most 3% per rail, 3 mW per SRAM | 0.93% on VDD and 0.90% on VSS, SRAMs at their Liberty power (3.1 mW each) | 1.05% on VDD (7.32 mV) and 1.20% on VSS (8.39 mV), each SRAM at its Liberty power under the workload plus 3 mW (4.35 mW each) | `signoff`, ir |
+| Full-load occasion within 6,400 cycles | 5,992 cycles | 5,992 cycles (bench on the patched RTL and both netlists) | bench `test=workload` |
+| About 48,000 placed cells (plan) | 134,864 synthesized, 145,470 placed; planned size corrected (specification, "Size") | 134,406 synthesized (patched RTL), 145,479 placed | `signoff`, size |
+| 53% utilization, 2:1 core, die at most 54,700 um2 | 52.2% of a 327.24 x 163.62 um core; die 54,608 um2 | 52.17%, same core and die | `signoff`, goals; `make floorplan-check` |
+| Nine 256x64 SRAMs, pin sides, bus band, layers, supply pins on M9 | pass | pass (frozen: ports, pins, pin order, outline, placement and clock tree unchanged but for the nine gates) | `make floorplan-check`, `signoff`, frozen |
+| Full scan, 16 chains | 16 chains, every chain shifts through its length | same, on the ECO's netlist | `make check-scan` |
+| At least 90% of flops behind clock gates | 99.01% | 99.01% | `make check-gating` |
+| SLVT at most 32% of cells | 11.50% of 145,470 cells | 11.51% of 145,479 cells | `make check-vt` |
+| Disabled antenna's datapath does not toggle; no control output unknown after reset | pass | pass, on the patched RTL | `make isolation`, `make check-xprop` |
+| Idle at most 15%, one antenna at most 70% of full-load cell power | 8.37% and 65.41% | 8.21% and 65.39% | `make check-power` |
+| Power of the three workloads (typical corner, extracted; SRAMs estimated from the fakeram model) | full load 94.00 mW (cells 65.97, SRAMs 28.04), one antenna 71.20, idle 33.45 | full load 78.02 mW (cells 65.93, SRAMs 12.10), one antenna 55.96, idle 6.57 | `make check-power` |
+| Release 1.1: idle total at most 10 mW; full load not above release 1.0's 94.07 mW | | idle 6.57 mW; full load 78.02 mW (`signoff` power_mw 105.02 mW less the 27 mW added for IR) | `make check-power`; `signoff`, goals |
+| Port budgets, exceptions, constraints | `sdc`, `constrained`, `exceptions` pass | `sdc`, `constrained`, `exceptions` pass | `signoff` |
+| Hand-off views equal a fresh build | `rebuilt` pass (`views/`) | `rebuilt` pass (`views/sram_gating/`) | `signoff` |
+| Bench, mutants, coverage | bench passes on RTL and both netlists; mutants 29 of 30 and 17 of 20; 98.9% of lines, 98.8% of branches | same figures on the patched RTL, the same four survivors | `signoff` |
+| Equivalence | `equiv` and `rtl` pass | `equiv` (against the patched RTL's synthesis) and `rtl` (against the patched RTL) pass | `signoff` |
 
 ## Tools
 
@@ -128,19 +174,30 @@ light `ci` variant of the flow (LVT only, area-oriented mapping, placement witho
 routability drive) through global placement. The placed design is held to the floorplan and scan
 targets and to connected supply pins by `scripts/check_floorplan.tcl`, and `signoff run --early`
 judges its constraints and taps. The timing of the `ci` variant is not judged; placed timing
-comes from the full flow (`make place`, `make place-report`).
+comes from the full flow (`make place`, `make place-report`). Last, it applies release 1.1's patch
+to a copy of the RTL (`make eco-rtl`) and runs `signoff run signoff/belay_ssd_sram_gating.toml
+--only lock,design,bench` on it.
 
-`make signoff` rebuilds the layout from the checkout to GDS, runs `signoff` in full in both modes
-and, beside it, every own check, and writes `build/signoff/summary.txt`; `make signoff
-SIGNOFF_RECORD=--record` also renews `runs/signoff.csv`. After the base layout it runs the ECO
-stage, writes the hand-off views and judges the ECO's result, or the base layout if the ECO
-stopped, which its summary says. It runs outside CI and took about five hours in run signoff_02;
-in run closure_01 detailed routing alone took 2 hours 35 minutes on 12 threads and peaked at
-47.7 GB with about 20 GB in swap, so a 48 GB machine needs a swap file for it. With every stage
-kept, as in run signoff_04, it takes about 75 minutes, most of it in `signoff`. `make handoff` writes the hand-off views of a routed database to `build/handoff/`.
+`make signoff` rebuilds release 1.0's layout from the checkout to GDS and runs its ECO stage,
+then applies release 1.1's ECO to that result (`make eco-rtl`, `make eco-synth`, `make
+sram-gating`), writes the hand-off views of both, runs `signoff` in full on both configurations
+side by side (each on half the threads) and, beside them, every own check on both results, and
+writes `build/signoff/summary.txt` with both verdicts. `SIGNOFF_RECORD=--record` and
+`SIGNOFF_RECORD_GATING=--record` renew `runs/signoff.csv` for release 1.0 and 1.1. It runs
+outside CI: release 1.0's part took about five hours from an empty folder (run signoff_02; 7.3
+hours to its sign-off step on a host that lost 20% of its processor time, run release_02), and
+detailed routing peaks at 47.7 GB with about 20 GB in swap, so a 48 GB machine needs a swap file
+for it. Release 1.1's ECO adds about 50 to 60 minutes (synthesis of the patched copy 8, edit session 14,
+route 14 to 21, final report and GDS 11) and routes within 18 GB (run sram_gating_02). `make handoff` writes the hand-off
+views of a routed database to `build/handoff/`.
+
+`eco/sram_gating.json`, the design description of the patched copy, is generated from
+`design.json` by `eco/sram_gating_design.py`; `make eco-rtl` checks that the two agree.
 
 Other targets: `make bench` (the twelve bench runs), `make isolation` (the disabled-antenna toggle
-check), `make place`, `make floorplan-check`, `make early`, and `make check-own` (the project's own
-checks of the targets that `signoff` does not measure).
+check), `make place`, `make floorplan-check`, `make early`, `make check-own` (the project's own
+checks of the targets that `signoff` does not measure), `make sram-gating-check` (the ECO's
+insertion and its checks without a route) and `make sram-gating-trial` (one gate inserted and
+routed, for the route's memory).
 
 `build/` holds every result and is never committed. Make it a link to a cache folder if you like.
