@@ -23,8 +23,13 @@ empty home folder passed (``ci: 7 passed, 0 failed``, 26.5 minutes, slower than 
 25 since it shared the machine with this run's synthesis and placement). Stage times so far (flow
 logs' elapsed times): synthesis 9.6 minutes (release_01's machine: 7.0), floorplan 2.0 (0.6),
 the first global placement 3.1, pin placement 0.5, global placement 25.7, resizing 2.1 and
-detailed placement 2.4 (placement 33.9 minutes in all; release_01's machine: 20.5). At 15:13 the
-run was in the clock tree stage, with no swap in use.
+detailed placement 2.4 (placement 33.9 minutes in all; release_01's machine: 20.5), clock tree
+15.3 (10.7) with 2,464 hold buffers in the flow's view, as in runs closure_02 and release_02, and
+global route 25.2 (16.3) with 499 hold buffers, as in run release_02. Detailed routing began at
+15:45; at 16:35 it was in its first pass with 45.0 GB in use and no swap yet. The session's end
+stops it there, with no verdict: make keeps the stages up to global route, so a later session
+can continue in the same clone only if its folder survives, and starts again from an empty
+folder otherwise.
 
 Nothing of this run has judged release 1.1 yet: the README and the release notes give release
 1.1's figures from run sram_gating_02, and release 1.1 is not released.
