@@ -64,9 +64,10 @@ second route); release 1.0's from its release run, run release_02.
 Known limitations
 -----------------
 
-- Release 1.1 has no release run yet: ``make signoff`` from a clean checkout with an empty build
-  folder, ``make handoff`` and ``signoff run signoff/belay_ssd_sram_gating.toml --release`` have not
-  run, so the commit named above is a candidate, not a release. Its figures come from run
+- Release 1.1 has no finished release run yet: ``make signoff`` from a clean checkout with an
+  empty build folder, ``make handoff`` and ``signoff run signoff/belay_ssd_sram_gating.toml
+  --release`` were begun (runs release_03, lost with the build cache, and release_04) but have
+  given no verdict, so the commit named above is a candidate, not a release. Its figures come from run
   sram_gating_02, which applied the ECO step by step to a copy of release 1.0's release-run build
   folder.
 - The ECO script's arrival check works on placement estimates; sign-off judges the extracted

@@ -38,7 +38,8 @@ release_02_      27e5e0b      sign-off (rel)  +21.5     0         +9.5       0  
 sram_gating_01_  ECO 32fd49b  route trial 3   not read  not read  not read   0         0        not read
 sram_gating_02_  ECO 32fd49b  sign-off (08)   not read  not read  not read   0         fail     not read
 sram_gating_02_  ECO 03fc707  sign-off (09)   +21.5     0         +0.2       0         0        21,430
-release_03_      27e5e0b      begun           not read  not read  not read   not run   not run  not read
+release_03_      27e5e0b      stopped, lost   not read  not read  not read   not run   not run  not read
+release_04_      27e5e0b      begun           not read  not read  not read   not run   not run  not read
 ===============  ===========  ==============  ========  ========  =========  ========  =======  ==========
 
 .. _place_01: place_01.rst
@@ -70,6 +71,7 @@ the flow's own last report of that stage is not written, and its area includes t
 .. _sram_gating_01: sram_gating_01.rst
 .. _sram_gating_02: sram_gating_02.rst
 .. _release_03: release_03.rst
+.. _release_04: release_04.rst
 
 Runs signoff_03 and signoff_04 (row "sign-off (04)") judged the layout of run closure_01, the
 second on its ECO variant; both are recorded in signoff_03_. The "tree, trial B" row is the tree
@@ -92,7 +94,8 @@ and failed on four shorts and one M4 spacing marker (it was stopped in its ``rou
 its other rows were not read); the "sign-off (09)" row judged the second route: SIGNOFF PASS.
 The route-trial row of run sram_gating_01 is its third trial, the one that chose the route method.
 Run release_03 is the release run of release 1.1 from an empty build folder at ``9e3d5ce``; its
-record says how far it got.
+record says how far it got before its build folder was lost between sessions. Run release_04
+starts that release run again from an empty build folder at ``e344f13``.
 
 RTL freeze
 ==========

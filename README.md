@@ -42,8 +42,10 @@ Run [sram_gating_01](runs/sram_gating_01.rst) measured the route's memory first 
 gate's nets). The release run of release 1.1, `make signoff` from a clean checkout with an empty
 build folder (release 1.0 rebuilt, the ECO, both sign-offs), then `make handoff` and `signoff run
 signoff/belay_ssd_sram_gating.toml --release`, has not finished: run
-[release_03](runs/release_03.rst) began it at `9e3d5ce` and was still rebuilding release 1.0's
-layout when this README was written, so release 1.1 is not released.
+[release_03](runs/release_03.rst) began it at `9e3d5ce` and was lost with the build cache
+between working sessions; run [release_04](runs/release_04.rst) began it again at `e344f13`
+(documentation commits only after `9e3d5ce`) and had not finished when this README was written, so
+release 1.1 is not released.
 
 The layout of release 1.0 is the current flow's: run closure_02 took an empty build folder through
 global route, and run release_01 continued from its stage results through detailed route (0
@@ -67,7 +69,8 @@ Open, and known weaknesses:
 - Release 1.1 is not released. Its release run, `make signoff` from a clean checkout with an
   empty build folder (release 1.0 rebuilt, both ECOs, both sign-offs side by side), then `make
   handoff` and `signoff run signoff/belay_ssd_sram_gating.toml --release`, began as run
-  release_03 at `9e3d5ce` and has not finished; from an empty folder it needs more than one
+  release_03 at `9e3d5ce`, whose build folder did not outlive its session, and again as run
+  release_04 at `e344f13`, which has not finished; from an empty folder it needs more than one
   working session, and it goes on only if its build folder outlives the session.
 - Release 1.1's hold slack at FF is +0.2 ps (release 1.0: +9.5 ps). It meets the target with
   almost no margin, so a parent that times the block flat at FF may read hold misses inside it.
