@@ -91,7 +91,12 @@ Open, and known weaknesses:
   release 1.0 read unknown data, so a read in a wrong cycle now shows only if the held value
   differs.
 - Synthesis of the patched RTL gives 458 fewer cells than release 1.0's synthesis, with the same
-  flops; `equiv` proves the ECO's netlist against it, and the cause was not looked into.
+  flops; `equiv` proves the ECO's netlist against it. A probe beside run release_04 (record there)
+  synthesized the copy with an empty patch and got release 1.0's count of every cell type, so the flow
+  settings are the same and the difference comes with the patch; the patched netlist has the nine
+  new gates and 3,702 cells of changed type in logic the patch does not touch (inverters and
+  buffers -264, majority cells +65), which looks like the mapper's order-dependent results rather
+  than lost function. Which step of synthesis moves was not traced.
 - The ECO's route holds the unchanged nets as special wiring. In this OpenROAD the detailed router
   clears the wiring of such nets as it writes its result, and the database's wire path walk does
   not return patch rectangles, so the route script detaches the wiring during the route and reads
