@@ -6,7 +6,7 @@ BUILD ?= build
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/belay_ssd.toml
 
-.PHONY: all model model-check cases-check sim-models bench isolation ci ci-function signoff-function signoff handoff clean \
+.PHONY: all model model-check cases-check sim-models bench isolation ci ci-function signoff-function signoff handoff hold-paths clean \
   eco-design-check eco-rtl eco-synth
 
 all: place
@@ -46,6 +46,18 @@ signoff:
 # Write the hand-off views of the routed block to build/handoff
 handoff:
 	THREADS=$(THREADS) bash scripts/handoff.sh
+
+# Trace the worst hold paths of a routed variant at one corner, into build/hold_paths/VARIANT_CORNER.log
+# (for example make hold-paths FLOW_VARIANT=sram_gating HOLD_CORNER=fast). It judges nothing.
+HOLD_CORNER ?= fast
+HOLD_PATHS ?= 20
+hold-paths:
+	mkdir -p $(BUILD)/hold_paths
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-run FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=2 \
+	  CORNERS=$(HOLD_CORNER) RUN_SCRIPT=$(CURDIR)/flow/hold_paths.tcl RUN_LOG_NAME_STEM=hold_paths_$(HOLD_CORNER) \
+	  HOLD_SDC=$(CURDIR)/constraints/belay_ssd_func.sdc HOLD_PATHS=$(HOLD_PATHS) \
+	  > $(BUILD)/hold_paths/$(FLOW_VARIANT)_$(HOLD_CORNER).log 2>&1
+	grep '^hold_paths:' $(BUILD)/hold_paths/$(FLOW_VARIANT)_$(HOLD_CORNER).log
 
 -include flow/flow.mk
 -include scripts/checks.mk
