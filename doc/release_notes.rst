@@ -75,8 +75,10 @@ Known limitations
 - The testbench cannot see the gating: a gate with its enable tied high passes every bench run.
   The own power check's idle-total bar and ``equiv`` see it.
 - Hold at FF is +0.2 ps, against +9.5 ps in release 1.0: the target is met with almost no
-  margin, and a parent timing the block flat at FF may read hold misses inside it. The worst hold
-  path of release 1.1 was not traced to its cause.
+  margin, and a parent timing the block flat at FF may read hold misses inside it. The cause
+  (run release_04's record): the clock net from which the gates of banks 0 and 4 take their
+  clock was routed again with two more pins, and a leaf clock buffer on it now clocks its
+  registers 13.0 ps later at FF; the ECO's arrival check looks at the SRAM clock pins only.
 - Run sram_gating_02 judged its second route under the scratch variant name ``sram_gating_b``;
   ``make signoff`` writes the variant ``sram_gating`` with the same scripts, except that the route
   script's wire walk was rewritten after that route as one walk for shapes and vias (its trial in

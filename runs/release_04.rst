@@ -16,13 +16,51 @@ settings and ``signoff run signoff/belay_ssd_sram_gating.toml --release`` follow
 own. A 40 GB swap file is on, since release 1.0's detailed routing needs more than the machine's
 48 GB (run release_02). A watcher logs ``free`` each minute.
 
-Status
-======
+How the run went
+================
 
-The run began at 17:58. ``top`` read no steal time at its start.
+First invocation (17:58 to 20:49): ``make signoff THREADS=12`` built release 1.0's layout from the
+empty folder; ``top`` read no steal time. Its flow step passed after 171 minutes. Run release_03
+had shown that the whole sequence the issue of release 1.1 asks for (``make signoff``, then
+``make handoff``, then ``signoff run signoff/belay_ssd_sram_gating.toml --release``) takes longer
+from an empty folder than one working session may run before it lands, and the build cache has
+not outlived a session twice in a row. So, as release 1.0's release run did with
+``SIGNOFF_RECORD=--release``, the release sign-off of release 1.1 was put into ``make signoff``:
+a script waited for the flow step to pass, stopped ``make signoff`` 15 seconds into its ECO stage
+(which always starts afresh from the base layout), and started, in the same clone at the same
+commit with no file changed::
 
-At 18:10 it was in synthesis. This record is completed as the run goes; until it gives its
-verdicts, release 1.1's figures in the README and the release notes are run sram_gating_02's.
+   SIGNOFF_RECORD_GATING=--release make signoff THREADS=12
+
+Second invocation (from 20:49): make kept every flow stage (flow step 1 minute), then ran release
+1.0's ECO stage (11 minutes), picture, views (6 minutes, every committed view of release 1.0
+unchanged) and release 1.1's steps.
+
+@@SECOND@@
+
+Stages of release 1.0's layout
+==============================
+
+Times are the flow logs' elapsed times. The last column gives run release_02's, whose machine
+lost about 20% of its processor time to the host.
+
+==========================  ===========  =========================================  ================
+Stage                       Time (min)   Result                                     release_02 (min)
+==========================  ===========  =========================================  ================
+Synthesis                   5.1          134,873 cells in the synthesis report      11.2
+Floorplan (four steps)      1.2                                                     2.4
+Placement (five steps)      14.4                                                    35.7
+Clock tree                  7.8          2,464 hold buffers, as in release_02       17.3
+Global route                12.7         499 hold buffers, as in release_02         28.0
+Detailed route              115.5        0 violations; 33,877 / 4,234 / 1,932 /     297.2
+                                         61 / 6 / 6 / 0 after its passes, as in
+                                         release_01 and release_02; peak 48.95 GB
+                                         resident in ``time``'s figure
+Fill, final report, GDS     8.4                                                     11.2
+==========================  ===========  =========================================  ================
+
+The router repeated release_02's counts pass by pass. Detailed routing began at 18:43; swap use
+began at 19:04, in its first pass, and reached 21.5 GB (the watcher's figure at 19:58).
 
 Synthesis probe beside the run
 ==============================
@@ -53,3 +91,45 @@ type's absolute difference), spread over 133 cell types of the arithmetic that t
 not touch. That is the pattern of a technology mapper whose result depends on the order in which
 it meets the logic, not of lost function, which ``equiv`` would find; which synthesis step moves
 was not traced.
+
+Hold probe of release 1.1 at FF
+===============================
+
+Sign-off signoff_09 gave release 1.1 a hold slack of +0.2 ps at FF, against release 1.0's +9.5 ps.
+``make hold-paths`` (``flow/hold_paths.tcl``: the functional constraints as sign-off holds them,
+the flow's extraction, paths from registers and macros only) traced it on copies of this run's
+final databases of release 1.0 (variant ``base``) and release 1.1 (variant ``sram_gating``), at FF:
+
+=========================================  ========================  ========================
+Worst hold slack at FF (ps)                Release 1.0 (``base``)    Release 1.1
+=========================================  ========================  ========================
+Between registers                          +9.52                     +0.17
+Into SRAM inputs                           +12.44 (``wd_in[31]``,    +5.91 (``ce_in``, bank 4)
+                                           bank 1)
+From SRAM outputs                          +123.54                   +117.66
+At clock gate enables                      +54.24                    +54.24
+=========================================  ========================  ========================
+
+Release 1.1's worst path starts at ``u_tone_banks.beat_data[5]`` and ends at
+``u_array.group[3].antenna[0].tone_half[5]``, whose clock comes through ``clkbuf_leaf_34_clk``,
+one of the eight loads of the clock net ``clknet_4_4__leaf_clk``. The ECO took the clock of the
+gates of banks 0 and 4 from that net, so the net gained two pins (the gates' ``CLK``) and was
+routed again with the other changed nets. A second probe read the arrival at the leaf buffer:
+
+==========================================  ==================  ==================
+Clock arrival at FF, rise, early / late     Release 1.0         Release 1.1
+(ps)
+==========================================  ==================  ==================
+``clkbuf_4_4__f_clk/Y`` (the net's driver)  141.63 / 159.30     141.65 / 159.34
+``clkbuf_leaf_34_clk/A``                    178.14 / 202.40     186.48 / 213.37
+``clkbuf_leaf_34_clk/Y``                    205.33 / 233.73     215.23 / 246.70
+==========================================  ==================  ==================
+
+The registers behind ``clkbuf_leaf_34_clk`` now take the clock 13.0 ps later in the late view, and
+a hold check's capture edge takes the late arrival, so hold paths into them lost that margin; the
+tone-bank to correlator path, which had about 9 ps in release 1.0, is left with +0.17 ps. The
+ECO script's arrival check (review item E3) compares the arrival at each SRAM clock pin with
+release 1.0's; it does not look at the other sinks of the clock nets that it changes, and so it
+passed this. The probe reads the flow's extraction; sign-off's own figure for this run's layout is in the
+release sign-off's table above. No fix was made: the block meets its hold target and the
+release candidate stays as signed off.

@@ -74,10 +74,12 @@ Open, and known weaknesses:
   working session, and it goes on only if its build folder outlives the session.
 - Release 1.1's hold slack at FF is +0.2 ps (release 1.0: +9.5 ps). It meets the target with
   almost no margin, so a parent that times the block flat at FF may read hold misses inside it.
-  The worst hold path was not traced to its cause; the ECO script's arrival check allows a new
-  gate to bring an SRAM clock up to 40 ps earlier (14.3 ps at most in the run), which makes that
-  SRAM's read data arrive earlier at the registers it feeds, and this was not checked against the
-  worst path. `make signoff`'s release 1.1 steps have not
+  `make hold-paths` traced it (run release_04's record): the ECO took the clock of the gates of
+  banks 0 and 4 from the clock net `clknet_4_4__leaf_clk` and routed that net again with two more
+  pins, and the leaf buffer `clkbuf_leaf_34_clk` behind it now clocks its registers 13.0 ps later
+  (late view, FF), which takes that margin from the tone-bank to correlator hold paths into them.
+  The ECO script's arrival check looks at the SRAM clock pins only, not at the other sinks of the
+  clock nets it changes, so it passed this; no fix was made. `make signoff`'s release 1.1 steps have not
   run as one command either: run sram_gating_02 ran the same make targets and scripts step by
   step, on a copy of release 1.0's release-run build folder, and judged the second route under the
   scratch variant name `sram_gating_b`.
@@ -197,7 +199,9 @@ hours to its sign-off step on a host that lost 20% of its processor time, run re
 detailed routing peaks at 47.7 GB with about 20 GB in swap, so a 48 GB machine needs a swap file
 for it. Release 1.1's ECO adds about 50 to 60 minutes (synthesis of the patched copy 8, edit session 14,
 route 14 to 21, final report and GDS 11) and routes within 18 GB (run sram_gating_02). `make handoff` writes the hand-off
-views of a routed database to `build/handoff/`.
+views of a routed database to `build/handoff/`. `make hold-paths FLOW_VARIANT=NAME HOLD_CORNER=fast`
+prints the worst hold paths of a routed variant by class (into and from the SRAMs, at clock gate
+enables, between registers) and the SRAM clock arrivals; it judges nothing.
 
 `eco/sram_gating.json`, the design description of the patched copy, is generated from
 `design.json` by `eco/sram_gating_design.py`; `make eco-rtl` checks that the two agree.
