@@ -206,7 +206,10 @@ the first access after reset, and scan shift with the test enable on ``scan_en``
        flavour are chosen for the arrival of release 1.0. The ECO script stops if any SRAM clock
        arrives more than 3 ps later or 40 ps earlier than in release 1.0, at SS or FF.
      - The script's arrival check (a ``[[fault]]`` that taps the leaf net makes it stop) and hold
-       at FF in the ECO's sign-off
+       at FF in the ECO's sign-off. Still open beside it: the net above the leaf buffer feeds other
+       leaf buffers too, and its reroute with the gates' clock pins made one of them 13.0 ps later
+       at FF, which leaves hold at FF +0.2 ps (run release_04's hold probe); the check does not
+       look at those sinks
    * - E4
      - Scan flops have only QN, so the net beside the chip-enable register carries the
        complement of ``ce_in``. A gate enabled from it opens only in cycles without an access.
