@@ -316,7 +316,9 @@ ECO on release 1.0's final database. Nine clock gates stand beside the SRAM cloc
 nothing else in the layout moved. The SRAMs then draw clock power only in the cycles in which they
 are accessed, which takes the idle workload from 33.5 mW to 6.6 mW. The figures of this section
 come from run sram_gating_02 and its sign-off signoff_09 (SIGNOFF PASS), which judged the ECO's
-second route; release 1.1 has had no release run yet.
+second route. Release 1.1's release run, run release_04 (``make signoff`` at ``e344f13`` from an
+empty build folder, its sign-off with ``--release``: SIGNOFF PASS), gave the same figures, and
+``make handoff`` in that run wrote the same views as ``views/sram_gating/``.
 
 What changes for you
 --------------------

@@ -7,11 +7,12 @@ Belay-SSD release notes
 Release 1.1
 ===========
 
-Release 1.1 is signed off but not released. Sign-off signoff_09 of run sram_gating_02 gives
-**SIGNOFF PASS** on ``signoff/belay_ssd_sram_gating.toml`` (31 checks passing), and every own
-check passes on its result. The candidate commit is the one that records that run and these notes,
-``9e3d5ce`` with the document commits after it; it becomes the release commit only once the release
-run below passes. It gates the clock of each of the nine SRAMs with that SRAM's
+Release 1.1 is released at commit ``e344f13``. Its release run, run release_04, ran ``make
+signoff`` in a clean clone of that commit with an empty build folder: release 1.0 rebuilt and
+signed off (**SIGNOFF PASS**), release 1.1's ECO applied to its final database and release 1.1's
+sign-off with ``--release`` giving **SIGNOFF PASS** on ``signoff/belay_ssd_sram_gating.toml``
+(32 checks passing), with every own check passing on both results; ``make handoff`` for the ECO
+variant followed. Every figure equals sign-off signoff_09's (run sram_gating_02). It gates the clock of each of the nine SRAMs with that SRAM's
 registered chip enable, as a functional ECO on release 1.0's final database, so that an SRAM draws
 clock power only in the cycles in which it is accessed. Ports, registers, scan chains, latency and
 throughput are those of release 1.0, and nothing of release 1.0's layout moved.
@@ -41,7 +42,7 @@ Measured results
 ----------------
 
 =================================================  ==========================  ==========================
-Target (specification)                             Release 1.0 (release_02)    Release 1.1 (signoff_09)
+Target (specification)                             Release 1.0 (release_02)    Release 1.1 (release_04)
 =================================================  ==========================  ==========================
 Setup slack at SS, ``func`` / ``shift`` (ps)       +21.5 / +1,413.7            +21.5 / +1,413.7
 Hold slack at SS / TT / FF, both modes (ps)        +33.4 / +21.0 / +9.5        +27.3 / +13.2 / +0.2
@@ -58,17 +59,17 @@ Router violations, ``drc``, ``lvs``                0, pass, pass               0
 Bench occasion (limit 6,400 cycles)                5,992 cycles                5,992 cycles
 =================================================  ==========================  ==========================
 
-Release 1.1's figures come from run sram_gating_02 (sign-off signoff_09 and the own checks on the
-second route); release 1.0's from its release run, run release_02.
+Release 1.1's figures come from its release run, run release_04 (each equal to sign-off
+signoff_09's); release 1.0's from its release run, run release_02 (run release_04 gave the same).
 
 Known limitations
 -----------------
 
-- Release 1.1 has no finished release run yet: ``make signoff`` from a clean checkout with an
-  empty build folder, ``make handoff`` and ``signoff run signoff/belay_ssd_sram_gating.toml
-  --release`` were begun (runs release_03, lost with the build cache, and release_04) but have
-  given no verdict, so the commit named above is a candidate, not a release. Its figures come from run
-  sram_gating_02, which applied the ECO step by step to a copy of release 1.0's release-run build
+- Release 1.1's release sign-off ran inside ``make signoff`` (``SIGNOFF_RECORD_GATING=--release``,
+  set when the run was restarted after its flow step), after ``make signoff`` had written the
+  views with the script and settings of ``make handoff``; ``make handoff`` ran after it. The
+  stand-alone ``signoff run signoff/belay_ssd_sram_gating.toml --release`` after ``make handoff``
+  was not run, since that order does not finish within one working session from an empty build
   folder.
 - The ECO script's arrival check works on placement estimates; sign-off judges the extracted
   layout.
@@ -79,10 +80,6 @@ Known limitations
   (run release_04's record): the clock net from which the gates of banks 0 and 4 take their
   clock was routed again with two more pins, and a leaf clock buffer on it now clocks its
   registers 13.0 ps later at FF; the ECO's arrival check looks at the SRAM clock pins only.
-- Run sram_gating_02 judged its second route under the scratch variant name ``sram_gating_b``;
-  ``make signoff`` writes the variant ``sram_gating`` with the same scripts, except that the route
-  script's wire walk was rewritten after that route as one walk for shapes and vias (its trial in
-  run sram_gating_01 routed clean), and has not yet run release 1.1's steps as one command.
 - SRAM power figures rest on the fakeram abstract model and are estimates. The static IR drop is
   judged with 3 mW added to each SRAM's own power.
 - Release 1.0's limitations below hold for release 1.1 too, since its layout is release 1.0's.

@@ -39,7 +39,9 @@ sram_gating_01_  ECO 32fd49b  route trial 3   not read  not read  not read   0  
 sram_gating_02_  ECO 32fd49b  sign-off (08)   not read  not read  not read   0         fail     not read
 sram_gating_02_  ECO 03fc707  sign-off (09)   +21.5     0         +0.2       0         0        21,430
 release_03_      27e5e0b      stopped, lost   not read  not read  not read   not run   not run  not read
-release_04_      27e5e0b      begun           not read  not read  not read   not run   not run  not read
+release_04_      27e5e0b      detailed route  not read  not read  not read   0         0        not read
+release_04_      27e5e0b      sign-off (1.0)  +21.5     0         +9.5       0         0        21,427
+release_04_      ECO e51a225  sign-off (rel)  +21.5     0         +0.2       0         0        21,430
 ===============  ===========  ==============  ========  ========  =========  ========  =======  ==========
 
 .. _place_01: place_01.rst
@@ -95,7 +97,10 @@ its other rows were not read); the "sign-off (09)" row judged the second route: 
 The route-trial row of run sram_gating_01 is its third trial, the one that chose the route method.
 Run release_03 is the release run of release 1.1 from an empty build folder at ``9e3d5ce``; its
 record says how far it got before its build folder was lost between sessions. Run release_04
-starts that release run again from an empty build folder at ``e344f13``.
+is the release run of release 1.1 from an empty build folder at ``e344f13``: its detailed-route
+row is the router's own count, its "sign-off (1.0)" row release 1.0's sign-off in the same ``make
+signoff`` (SIGNOFF PASS, signoff_06's figures), and its "sign-off (rel)" row release 1.1's release
+sign-off (``--release``, SIGNOFF PASS, signoff_09's figures).
 
 RTL freeze
 ==========

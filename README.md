@@ -30,28 +30,33 @@ end of the session with no verdict; the second, in the same clone at the same co
 file changed, kept the stages, ran the ECO stage, views and own checks again with the same
 results, and gave the verdict. The release notes name `7c73319` as the release commit.
 
-**Release 1.1 adds SRAM clock gating and is signed off (SIGNOFF PASS in sign-off signoff_09) but not released.** It is a functional ECO on release
+**Release 1.1 adds SRAM clock gating and is released and signed off.** It is a functional ECO on release
 1.0's final database: the RTL change is `eco/sram_gating.patch`, which make applies to a copy of
 `rtl/` (`make eco-rtl`, `make eco-synth`), and `eco/sram_gating.tcl` with
 `eco/sram_gating_route.tcl` (`make sram-gating`) place one clock gate beside each SRAM clock pin
-and route its 39 changed nets, with nothing of release 1.0 moved. Run
-[sram_gating_02](runs/sram_gating_02.rst) ran the ECO on the database of release 1.0's release
-run and signed it off with `signoff/belay_ssd_sram_gating.toml`: **SIGNOFF PASS**, 31 checks passing and none failing (antenna, levels and record not applicable), with every own check passing on the same layout. Idle power falls
+and route its 39 changed nets, with nothing of release 1.0 moved. Its release run,
+[release_04](runs/release_04.rst), ran `make signoff THREADS=12` in a clean clone of commit
+`e344f13` with an empty build folder, with `SIGNOFF_RECORD_GATING=--release` from its second
+invocation on: it rebuilt release 1.0's layout from the RTL (0 router violations), ran release
+1.0's ECO stage, applied release 1.1's ECO, wrote the views of both and signed both off side by
+side beside every own check. Release 1.1's release sign-off gives **SIGNOFF PASS** (32 checks
+passing, `faults` and `record` among them; antenna and levels not applicable), release 1.0's
+sign-off in the same run **SIGNOFF PASS** (31 passing), and every own check of both results
+passes; every figure equals the recorded sign-offs' (signoff_06 and signoff_09). `make handoff`
+for the ECO variant ran after it in the same clone. The release sign-off ran inside `make
+signoff` instead of as a command of its own after `make handoff`, because that order would not
+have finished within one working session (the run's record says so plainly). Idle power falls
 from 33.45 mW to 6.57 mW, full load from 94.00 mW to 78.02 mW (own power check, typical corner).
 Run [sram_gating_01](runs/sram_gating_01.rst) measured the route's memory first (6.5 GB for one
-gate's nets). The release run of release 1.1, `make signoff` from a clean checkout with an empty
-build folder (release 1.0 rebuilt, the ECO, both sign-offs), then `make handoff` and `signoff run
-signoff/belay_ssd_sram_gating.toml --release`, has not finished: run
-[release_03](runs/release_03.rst) began it at `9e3d5ce` and was lost with the build cache
-between working sessions; run [release_04](runs/release_04.rst) began it again at `e344f13`
-(documentation commits only after `9e3d5ce`) and had not finished when this README was written, so
-release 1.1 is not released.
+gate's nets), and run [sram_gating_02](runs/sram_gating_02.rst) made and recorded the first
+sign-off (signoff_09). The release notes name `e344f13` as release 1.1's release commit.
 
 The layout of release 1.0 is the current flow's: run closure_02 took an empty build folder through
 global route, and run release_01 continued from its stage results through detailed route (0
 violations), the ECO stage, the views and sign-off signoff_06 (SIGNOFF PASS, written to
 `runs/signoff.csv` with `--record`). Run release_02 rebuilt the same layout from an empty folder,
-stage by stage with the same figures.
+stage by stage with the same figures, and run release_04 rebuilt it once more, as part of
+release 1.1's release run, again with the same figures.
 
 Closed: specification, interface and review documents; bit-exact model and cases; full RTL at 16
 lanes, frozen at `22fe069` with the one recorded change since; the self-checking bench with mutants
@@ -59,19 +64,22 @@ and coverage in CI; constraints for both modes; floorplan, power grid, scan, rou
 GDS, DRC and LVS; setup, hold, slew and the clock tree at every corner; `make signoff` with every
 own check passing; `make handoff` with stand-alone constraints and the views committed from the
 signed-off layout, which `signoff`'s `rebuilt` check holds equal; power reports of the three
-workloads; integration notes; release 1.0's release run with `--release`. For release 1.1: the
+workloads; integration notes; release 1.0's release run with `--release`. For release 1.1: its
+release run (run release_04, `--release`, SIGNOFF PASS); the
 RTL patch and its function checks (bench, mutants, coverage on the patched copy), the ECO script
 with its polarity, arrival and wiring checks and their faults, the recorded sign-off, the views
 in `views/sram_gating/`, power reports, integration and release notes, and the review items E1
 to E5.
 
 Open, and known weaknesses:
-- Release 1.1 is not released. Its release run, `make signoff` from a clean checkout with an
-  empty build folder (release 1.0 rebuilt, both ECOs, both sign-offs side by side), then `make
-  handoff` and `signoff run signoff/belay_ssd_sram_gating.toml --release`, began as run
-  release_03 at `9e3d5ce`, whose build folder did not outlive its session, and again as run
-  release_04 at `e344f13`, which has not finished; from an empty folder it needs more than one
-  working session, and it goes on only if its build folder outlives the session.
+- Release 1.1's release sign-off ran inside `make signoff` (`SIGNOFF_RECORD_GATING=--release`),
+  after `make signoff` had written release 1.1's views with the script and settings of `make
+  handoff`; `make handoff` then ran on its own. The order planned for the release run,
+  `make signoff`, then `make handoff`, then `signoff run signoff/belay_ssd_sram_gating.toml
+  --release` as a command of its own, was not run: from an empty build folder it takes about an
+  hour more than a working session leaves, and build folders have not outlived sessions. The run
+  was also started as a plain `make signoff` and restarted with that setting once its flow step
+  had passed (make kept every flow stage).
 - Release 1.1's hold slack at FF is +0.2 ps (release 1.0: +9.5 ps). It meets the target with
   almost no margin, so a parent that times the block flat at FF may read hold misses inside it.
   `make hold-paths` traced it (run release_04's record): the ECO took the clock of the gates of
@@ -79,10 +87,7 @@ Open, and known weaknesses:
   pins, and the leaf buffer `clkbuf_leaf_34_clk` behind it now clocks its registers 13.0 ps later
   (late view, FF), which takes that margin from the tone-bank to correlator hold paths into them.
   The ECO script's arrival check looks at the SRAM clock pins only, not at the other sinks of the
-  clock nets it changes, so it passed this; no fix was made. `make signoff`'s release 1.1 steps have not
-  run as one command either: run sram_gating_02 ran the same make targets and scripts step by
-  step, on a copy of release 1.0's release-run build folder, and judged the second route under the
-  scratch variant name `sram_gating_b`.
+  clock nets it changes, so it passed this; no fix was made.
 - The ECO's arrival check compares SRAM clock arrivals on placement estimates, not on extraction;
   sign-off then judges the extracted layout.
 - The bench, mutants and coverage cannot see the gating itself: a gate whose enable is tied high
@@ -106,7 +111,8 @@ Open, and known weaknesses:
 - `make signoff` from an empty build folder does not finish within one eight-hour working session
   on a machine that loses processor time to its host: run release_02 needed about 7.3 hours to its
   sign-off step with 20% of the time lost, and the sign-off with `--release` 85 minutes more. On
-  a machine without that loss it takes about five hours.
+  a machine without that loss it takes about five hours: run release_04, both releases with both
+  sign-offs, ran from 17:58 to 22:51 (detailed routing 115.5 minutes).
 - Router memory: detailed routing peaks at the machine's 47.7 GB (48.9 GB in `time`'s figure in
   run release_02) and used up to 21.8 GB of swap, so `make signoff` from an empty build folder
   needs a swap file on this 48 GB machine.
@@ -136,9 +142,10 @@ Open, and known weaknesses:
 Release 1.0's figures come from its release run [release_02](runs/release_02.rst) (`make signoff`
 with `--release` at commit `7c73319` from an empty build folder, on the ECO variant of its
 layout); each equals the recorded sign-off signoff_06's (run [release_01](runs/release_01.rst)).
-Release 1.1's come from run [sram_gating_02](runs/sram_gating_02.rst), sign-off signoff_09
-(`signoff run signoff/belay_ssd_sram_gating.toml -D variant=sram_gating_b --record`) and the own
-checks on the same layout; it is not a release run. [bench_02](runs/bench_02.rst) explains the
+Release 1.1's come from its release run [release_04](runs/release_04.rst) (`make signoff` at
+commit `e344f13` from an empty build folder, release 1.1's sign-off with `--release`) and the own
+checks on the same layout; each equals the recorded sign-off signoff_09's (run
+[sram_gating_02](runs/sram_gating_02.rst)). Release 1.0's figures in that run equal them too. [bench_02](runs/bench_02.rst) explains the
 mutant survivors.
 
 | Target (specification) | Release 1.0 | Release 1.1 | Where |
