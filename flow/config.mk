@@ -77,6 +77,14 @@ export PLACE_DENSITY = 0.60
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BELAY_FLOW)/scan_stitch.tcl
+# Timing-driven global placement repairs the netlist at each of its two timing iterations, and keeps the
+# repair below this overflow. Kept at the first one (overflow 0.63, cells still heaped near the centre), the
+# buffering of scan_en into groups of 20 to 50 flops tied registers of distant units together, and the
+# spreading then pulled lane 3 of group 1's metric_sum bits 14 to 29 out along 260 um (run build_02, on run
+# build_01's placement, whose lane missed setup by 30.5 ps at sign-off). Only the second iteration's repair
+# (overflow 0.19) is kept. Kept at neither, the placement's own repair_design buffered scan_en as a chain of
+# 11 buffers, 850 ps long.
+export GPL_KEEP_OVERFLOW = 0.3
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -95,7 +103,7 @@ export SETUP_SLACK_MARGIN = 30
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(BELAY_FLOW)/grt_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BELAY_FLOW)/global_route_pre.tcl
 # Detailed routing is bounded so that a run reaches its final database within a session: the first pass of
 # run signoff_01 took 69 minutes on 12 threads. Violations left at the bound stay in the routed database,
 # and sign-off's routing and drc items report them. Each antenna repair after it costs another pass.

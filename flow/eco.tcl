@@ -348,7 +348,7 @@ if {$unmet} {
   # first swap of repair_timing stopped the session in GlobalRouter::addDirtyNet (signal 11); with it the
   # nets of every cell that the resizer swaps lose their wiring, so they are routed again below.
   source $::env(FASTROUTE_TCL)
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  source $::env(BELAY_FLOW)/grt_layers.tcl
   log_cmd global_route -start_incremental
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   set repair_args {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}

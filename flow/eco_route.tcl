@@ -221,7 +221,7 @@ set drc_report $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
 file delete $drc_report
 if {[llength $to_route]} {
   source $::env(FASTROUTE_TCL)
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  source $::env(BELAY_FLOW)/grt_layers.tcl
   log_cmd global_route -allow_congestion -verbose
   report_memory global_routed
 

@@ -245,7 +245,7 @@ proc restitch_tail {block index} {
   return $tail
 }
 
-# Stitch each chain again, and remove the buffers that fed scan inputs only
+# Stitch each chain again
 set old_nets [dict create]
 set moved 0
 foreach chain $chains order $orders {
@@ -271,27 +271,21 @@ foreach chain $chains order $orders {
     }
   }
 }
-set removed 0
-set pending [dict keys $old_nets]
-while {[llength $pending]} {
-  set net [$block findNet [lindex $pending 0]]
-  set pending [lrange $pending 1 end]
+# The buffers that fed only scan inputs of the old order now drive nothing. They stay until the start of the
+# global-route stage (flow/unloaded_buffers.tcl): destroyed here, they left the resizer of this session with
+# stale pins, and the repair_design after the re-stitch stopped with ORD-2018 on one placement (run build_01).
+set unloaded 0
+foreach name [dict keys $old_nets] {
+  set net [$block findNet $name]
   if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
     continue
   }
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set input [[[$driver getInst] getFirstInput] getNet]
-  odb::dbInst_destroy [$driver getInst]
-  odb::dbNet_destroy $net
-  incr removed
-  if {$input ne "NULL"} {
-    lappend pending [$input getName]
+  if {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+    incr unloaded
   }
 }
-puts "Scan chains ordered by clock net: $moved flops moved, $removed buffers removed from shift paths"
+puts "Scan chains ordered by clock net: $moved flops moved, $unloaded buffers on the old shift paths left without a load"
 
 # Write the chain report again
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]

@@ -49,6 +49,10 @@ build_01_          0e5df85      clock tree (C)  -150.1    -0.820    +15.0      n
 build_01_          0e5df85      GRT (C)         -37.5     -0.104    +15.0      0         not run  not read
 build_01_          0e5df85      detailed route  not read  not read  not read   0         0        not read
 build_01_          0e5df85      sign-off (dev)  -30.5     -0.088    +0.8       0         0        21,568
+build_02_          0e5df85      placed (1)      -302.2    -6.004    -22.7      not run   not run  20,178
+build_02_          0e5df85      placed (gplB)   -130.2    -3.663    -22.6      not run   not run  20,084
+build_02_          0e5df85      clock tree      -18.4     -0.018    +15.0      not run   not run  not read
+build_02_          0e5df85      global route    +15.3     0         +15.0      0         not run  not read
 =================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 
 .. _place_01: place_01.rst
@@ -56,6 +60,7 @@ build_01_          0e5df85      sign-off (dev)  -30.5     -0.088    +0.8       0
 .. _cts_01: cts_01.rst
 .. _route_memory_01: route_memory_01.rst
 .. _build_01: build_01.rst
+.. _build_02: build_02.rst
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
 
@@ -66,6 +71,9 @@ sign-off row, which gives ``signoff``'s cell area. Overflow and DRC are not repo
 detailed-route row gives the router's own count of violations.
 In the build_01 rows, (1) is release 1.0's supply grid and (C) the grid adopted in run
 route_memory_01; the sign-off row judged grid C's routed layout without the timing ECO stage.
+In the build_02 rows, placed (1) is build_01's grid C placement and placed (gplB) the placement
+that keeps only the second timing iteration's repair; both are timed by ``make place-report``
+before any repair after global placement, hold at FF.
 Run bench_01_ records the bench, mutants and coverage, and run bench_02_ the tests added for the
 survivors of the mutants run on the RTL of ``22fe069``.
 
