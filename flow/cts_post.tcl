@@ -2,12 +2,17 @@
 
 set block [ord::get_db_block]
 
-# Hang each SRAM clock gate on a leaf of the tree that its clock net now roots
-# Each gate takes the leaf on which release 1.0 hung its SRAM clock pin: the one that clocks the register
-# driving the SRAM's chip enable when the tree reaches it through buffers alone, otherwise the nearest. A gate
-# on a net higher up, to bring the SRAM clock back by the gate's own delay, loaded that net with a long wire
-# and slowed the leaves below it by up to 87 ps (run build_01), so the SRAM clock
-# now arrives one gate delay after that leaf. A leaf behind another clock gate is never taken.
+# Clock each SRAM clock gate from a buffer of its own, two tree levels above a leaf
+# The leaf is the one that clocks the register driving the SRAM's chip enable when the tree reaches it through
+# buffers alone, otherwise the nearest; release 1.0 hung its SRAM clock pin on that leaf. Hung on the leaf itself,
+# the gate put the SRAM clock one gate delay (60 to 64 ps) after it (run build_01); hung on an upper net with its
+# own long wire, it slowed the leaves below that net by up to 87 ps. A BUFx4 of its own on the net two levels
+# above the leaf, placed at the buffer that this net drives on the way to the leaf, adds only its input pin to
+# that net and drives the wire to the gate; on run build_02's tree this brought the SRAM clocks 30 to 52 ps
+# earlier, with no register clock moved by more than 6.3 ps. Where a level above the leaf is not driven by a
+# buffer, the tap stays on the highest net reached. A leaf behind another clock gate is never taken.
+set sram_tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sram_tap_levels 2
 proc tree_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -80,8 +85,27 @@ dict for {name entry} $::sram_gate_clock_nets {
       }
     }
   }
-  [$gate findITerm CLK] connect $leaf
-  dict set sram_gates $name [list $sram $register $leaf]
+  set tap_net $leaf
+  set tap_place [[$leaf getFirstOutput] getInst]
+  for {set level 0} {$level < $sram_tap_levels} {incr level} {
+    set driver [$tap_net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set tap_place [$driver getInst]
+    set tap_net [[$tap_place getFirstInput] getNet]
+  }
+  set index [dict size $sram_gates]
+  set tap [odb::dbInst_create $block $sram_tap_master sram_clock_tap_$index]
+  set tap_output [odb::dbNet_create $block sram_clock_tap_net_$index]
+  $tap_output setSigType CLOCK
+  [$tap findITerm A] connect $tap_net
+  [$tap findITerm Y] connect $tap_output
+  [$gate findITerm CLK] connect $tap_output
+  lassign [$tap_place getLocation] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  dict set sram_gates $name [list $sram $register $leaf $tap_net $level]
 }
 
 # Report each SRAM clock against its leaf, on propagated clocks
@@ -92,10 +116,10 @@ proc rise_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
 dict for {name entry} $sram_gates {
-  lassign $entry sram register leaf
-  set gate_arrival [rise_arrival $name/CLK]
-  puts [format "SRAM %s: gate %s on the leaf %s at %.1f ps, SRAM clock %.1f ps, chip-enable register %s at %.1f ps (slow corner, placement estimate)" \
-    $sram $name [$leaf getName] $gate_arrival [rise_arrival $sram/clk] [$register getName] \
+  lassign $entry sram register leaf tap_net level
+  puts [format "SRAM %s: gate %s tapped %d levels above the leaf %s (%.1f ps), on %s, gate clock %.1f ps, SRAM clock %.1f ps, chip-enable register %s at %.1f ps (slow corner, placement estimate)" \
+    $sram $name $level [$leaf getName] [rise_arrival [[[$leaf getFirstOutput] getInst] getName]/Y] \
+    [$tap_net getName] [rise_arrival $name/CLK] [rise_arrival $sram/clk] [$register getName] \
     [rise_arrival [$register getName]/CLK]]
 }
 

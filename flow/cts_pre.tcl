@@ -3,7 +3,8 @@
 # Each SRAM takes its clock through a clock gate of its own (the SRAM wrapper's u_clock_gate). Take those gates'
 # clock pins off the clock net, so that the tree builder neither gives the SRAMs a macro tree of their own,
 # which clocks them well ahead of their registers, nor balances the gates as ordinary sinks. cts_post.tcl
-# hangs each gate on the register tree, one gate delay ahead of the registers that drive its SRAM.
+# clocks each gate from a buffer of its own on the register tree, two levels above the leaf of the register
+# that drives its SRAM's chip enable.
 set block [ord::get_db_block]
 set ::sram_gate_clock_nets [dict create]
 set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]

@@ -107,3 +107,42 @@ buffers.
 The SRAM clocks, at SS on placement parasitics before the balancing, arrive 398.0 to 432.2 ps
 (``gridc``: 397.8 to 428.0 ps), each one gate delay of 59.7 to 64.0 ps after its leaf, as in run
 build_01. The balancing's target is 455.5 ps (``gridc``: 453.1 ps).
+
+SRAM clock tap
+==============
+
+Run build_01 tried three ways of hanging the SRAM clock gates on the tree and kept the leaf, one
+gate delay late. A fourth was measured on ``gplB``'s built tree (``4_cts.odb``, placement
+parasitics, SS), with each gate clocked by a BUFx4 of its own, driven from the net one or two
+buffer levels above the gate's leaf and placed at the buffer that this net drives towards the
+leaf (a probe session, not the flow):
+
+=====================  ===========================  =========================================
+Tap                    SRAM clocks                  Register clock pins (19,246)
+=====================  ===========================  =========================================
+On the leaf (flow)     394.8 to 429.9 ps            as built
+One level up           398.4 to 438.2 ps            largest change -7.3 ps, 544 over 2 ps
+Two levels up          351.7 to 382.5 ps            largest change -6.3 ps, 1,432 over 2 ps
+=====================  ===========================  =========================================
+
+One level gains nothing, since the new buffer costs what the leaf buffer did. Two levels bring
+each SRAM clock 30 to 52 ps earlier; the registers move earlier by at most 6.3 ps, as the leaves
+lose the gates' pins, and the balancing after it evens them out. The upper nets take one more
+input pin each, close to their load buffers. ``flow/cts_post.tcl`` now taps two levels up. The
+tree stage run with it on ``gplB``'s placement (variant ``tapT``) gave:
+
+=============================  ===================================  ==============================
+Figure                         On the leaf (``gplB``)               Two levels up (``tapT``)
+=============================  ===================================  ==============================
+SRAM clocks, before balancing  398.0 to 432.2 ps                    351.6 to 382.6 ps
+SRAM clock after its leaf      +59.7 to +64.0 ps                    +4.5 to +39.3 ps
+Balancing target               455.5 ps                             456.2 ps
+Setup after the stage's        -18.4 ps (``ready_flag``)            -19.0 ps (``ready_flag``)
+repair
+Hold buffers of the stage      2,938                                2,034
+=============================  ===================================  ==============================
+
+So each SRAM clock now comes 4.5 to 39.3 ps after the leaf of its chip-enable register, near
+where release 1.0's SRAM clock pins were, and about 74 to 105 ps before the balanced registers.
+Banks 6 and 7 are the latest (+31.5 and +39.3 ps): their tap net lies about 75 µm from their
+gates.
