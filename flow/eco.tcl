@@ -330,16 +330,19 @@ foreach corner $::env(CORNERS) {
 }
 
 # Repair what the swaps left by new buffers and resizing, with the clock nets and the tree's cells held.
-# The sinks are held through the setup repair and freed for the hold repair, which puts buffers in front
-# of their data pins and resizes nothing. Buffers are never removed and no gate is cloned.
+# The sinks are free for the slew and load repair, which stopped with RSZ-3006 when a net to split fed
+# scan enables of held flops (run build_03), and a resize of a sink that it makes is undone below. They are
+# held through the setup repair and freed for the hold repair, which puts buffers in front of their data
+# pins and resizes nothing. Buffers are never removed and no gate is cloned.
 set tree_cells [dict keys [dict filter $clock_cells value tree]]
+set sink_cells [dict keys [dict filter $clock_cells value sink]]
 set repaired_cells {}
 set cleared {}
 if {$unmet} {
   foreach name [dict keys $clock_nets] {
     [$block findNet $name] setDoNotTouch 1
   }
-  foreach name [dict keys $clock_cells] {
+  foreach name $tree_cells {
     [$block findInst $name] setDoNotTouch 1
   }
   est::set_parasitics_src placement
@@ -351,9 +354,12 @@ if {$unmet} {
   source $::env(BELAY_FLOW)/grt_layers.tcl
   log_cmd global_route -start_incremental
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  foreach name $sink_cells {
+    [$block findInst $name] setDoNotTouch 1
+  }
   set repair_args {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 20 {*}$repair_args
-  foreach name [dict keys [dict filter $clock_cells value sink]] {
+  foreach name $sink_cells {
     [$block findInst $name] setDoNotTouch 0
   }
   log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_args
