@@ -21,8 +21,14 @@ RTL                                Release 1.0's RTL with release 1.1's SRAM clo
                                    ``tb/`` and ``tests/cases/`` are unchanged
 Clock tree                         The nine SRAM gates are in the netlist from synthesis. The tree
                                    stage sizes each to ICGx4, places it beside its SRAM clock pin
-                                   and hangs it on the leaf of the register driving the SRAM's
-                                   chip enable
+                                   and clocks it by a buffer of its own two levels above the leaf
+                                   of the register driving the SRAM's chip enable (run build_02)
+Global placement                   Keeps only the second timing iteration's repair
+                                   (``GPL_KEEP_OVERFLOW = 0.3``): the first one's buffering of
+                                   ``scan_en`` drew a lane's registers across the die (run
+                                   build_02)
+Scan re-stitch                     The buffers that it leaves without a load are removed at the
+                                   start of global route, not in the tree stage's session
 Supply grid                        M1 and M2 rails joined every 2.16 µm, M5 straps every 4.32 µm
                                    (run route_memory_01); M6 to M9 and the bump feed unchanged
 Detailed routing                   Pinned at 12 threads, started only with the memory it needs free
@@ -37,26 +43,17 @@ Sign-off configuration             ``signoff/belay_ssd.toml`` judges release 2.0
 Status
 ------
 
-Release 2.0 has no release commit and is not signed off. Its first development build, run
-build_01, routed within 39.89 GB with no swap used (release 1.0: 48.95 GB with 21.5 GB of swap)
-and passed ``equiv``, ``rtl``, ``gatesim``, ``lvs``, ``drc``, ``ir`` (1.46%) and ``clocks`` in a
-development sign-off, with full-load power at 77.75 mW. It misses setup at SS by 30.5 ps and the
-slew limit on 11 pins.
+Release 2.0 has no release commit and is not signed off. Its first ``make signoff``, run
+build_03, routed within 39.88 GB with no swap file and, judged without the timing ECO, passed 27
+checks (setup +20.1 ps, hold +8.2 ps at FF, IR 1.62%, full load 77.70 mW) and every own check,
+failing ``electrical`` (39 scan-enable pins over the slew limit) and ``rebuilt``.
 
 Known limitations so far:
 
-- Setup at SS misses in both development layouts, for two causes recorded in run build_01: the
-  sequencer's buffer-entry gates, now kept whole and clocked one level earlier by the balancing,
-  and registers of one lane that global placement left 170 µm from the lane.
-- The timing ECO stage stopped on its own timing check on that layout: its hold buffers turned one
-  endpoint that had met into a 10.3 ps miss.
-- Each SRAM clock arrives one gate delay (60 to 62 ps at SS) after the leaf that release 1.0 hung
-  it on, not at that leaf as planned.
-- Hold at FF is +0.8 ps in the development sign-off, on a scan link into the tone banks behind a
-  leaf buffer that takes 51.7 ps at FF.
-- The detailed-route peak meets its 40 GB target by 0.1 GB on the one layout measured.
-- The hand-off views and integration notes are release 1.0's and 1.1's until release 2.0 is
-  signed off.
+- The timing ECO stage's route session reads the edit as DEF, which loses the wire-end
+  extensions of every net: its result fails ``routing``, ``drc`` and ``lvs`` (run build_03).
+- No views of release 2.0 are committed, and the integration notes give releases 1.0 and 1.1.
+- The detailed-route peak meets its 40 GB target by 0.12 GB.
 
 Release 1.1
 ===========

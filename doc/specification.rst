@@ -447,17 +447,19 @@ entered from the south edge, built in three steps:
    its flops, which placement spreads towards the tone banks, are gathered beside it first.
 2. The tree builder balances the gate inputs and the free flops as ordinary sinks. The nine SRAM
    clock gates are taken off the net before it, sized to ICGx4 and placed beside their SRAM
-   clock pins. After it, each is hung on the leaf that clocks the flop driving its SRAM's chip
-   enable (or the nearest leaf), so the SRAM clock pin arrives one gate delay, about 60 ps at
-   SS, after that leaf.
+   clock pins. After it, each is clocked by a buffer of its own on the tree net two levels above
+   the leaf that clocks the flop driving its SRAM's chip enable (or the nearest leaf), so that
+   the gate's own delay, about 60 ps at SS, is taken from the tree: the SRAM clock pin arrives 5
+   to 40 ps after that leaf, about where a pin hung on the leaf would.
 3. The subtrees below the gates add 15 to 200 ps. Delay buffers in front of each early gate and
    each group of free flops bring them up to a common target at the slow corner, the 85th
    percentile of the flops' arrivals. A gate of step 1 whose flops arrive after the target is
    instead clocked from higher up the tree, since the port registers below it must lie within 5%
    of the period of the mean arrival.
 
-The SRAM clocks stay about 25 to 55 ps earlier than the flops after balancing (run build_01, slow
-corner, placement estimate), which gives their inputs hold margin and their read data more time.
+The SRAM clocks stay about 75 to 105 ps earlier than the flops after balancing (run build_02,
+slow corner, placement estimate), which gives their inputs hold margin and their read data more
+time.
 The APB clock ``pclk`` (10 ns, asynchronous to ``clk``) has a separate small tree in the APB
 area. In scan shift mode (``shift``) both clocks run at 10 ns with ``scan_en`` at 1.
 

@@ -53,6 +53,11 @@ build_02_          0e5df85      placed (1)      -302.2    -6.004    -22.7      n
 build_02_          0e5df85      placed (gplB)   -130.2    -3.663    -22.6      not run   not run  20,084
 build_02_          0e5df85      clock tree      -18.4     -0.018    +15.0      not run   not run  not read
 build_02_          0e5df85      global route    +15.3     0         +15.0      0         not run  not read
+build_03_          0e5df85      clock tree      -19.0     -0.019    +15.0      not run   not run  not read
+build_03_          0e5df85      global route    +19.4     0         +15.0      0         not run  not read
+build_03_          0e5df85      detailed route  not read  not read  not read   0         0        not read
+build_03_          0e5df85      sign-off, base  +20.1     0         +8.2       0         0        21,425
+build_03_          0e5df85      sign-off, ECO   +20.1     0         +10.8      0         fail     21,426
 =================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 
 .. _place_01: place_01.rst
@@ -61,6 +66,7 @@ build_02_          0e5df85      global route    +15.3     0         +15.0      0
 .. _route_memory_01: route_memory_01.rst
 .. _build_01: build_01.rst
 .. _build_02: build_02.rst
+.. _build_03: build_03.rst
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
 
