@@ -48,13 +48,13 @@ reason = "asynchronous APB reset pin into its two-flop synchronizer"
 scheme = "qualified"
 from = ["u_apb_registers.status_hold"]
 to = ["u_apb_registers.status_capture"]
-reason = "status snapshot, held from the core's request until the acknowledge; pclk captures it once the synchronized request is seen"
+reason = "status snapshot, loaded only when the core's request rises and held until its next request, which rises after the acknowledge falls or, after a core reset, once the acknowledge has stayed low for 63 cycles; pclk captures it once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_registers.hold_threshold", "u_apb_registers.hold_shift", "u_apb_registers.hold_segment"]
 to = ["u_apb_registers.cfg_threshold", "u_apb_registers.cfg_shift", "u_apb_registers.cfg_segment"]
-reason = "holding copy of the shadow, frozen before the acknowledge rises; clk takes it once the synchronized acknowledge is seen"
+reason = "holding copy of the shadow, frozen before the acknowledge rises and not again until the request has fallen and risen; clk takes it once the synchronized acknowledge is seen"
 
 # Ports that the design leaves constant or unread
 [[allow]]
