@@ -301,6 +301,11 @@ From the edge at which a reset ends, the ports follow their normal rules. In par
 ``tone_ready``, ``est_req_ready`` and ``pready`` are 1 at once, and a transfer can take place at
 the next edge. ``job_ready`` rises once the configuration copy arrives.
 
+The core requests that copy once the acknowledge of the configuration handshake has been low for
+63 ``clk`` cycles after the reset ends, because the ``pclk`` side can still answer a request that
+the reset withdrew. The copy therefore arrives about 63 cycles plus one handshake after the
+reset. This rule holds while the ``pclk`` period is at most 28 ``clk`` periods (25 ns).
+
 ================================  ==========================================  ==========================================
 Port or state                     Core reset alone (``rst_n``)                APB reset alone (``presetn``)
 ================================  ==========================================  ==========================================

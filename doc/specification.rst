@@ -523,7 +523,9 @@ Each domain can be reset alone:
   queued jobs, jobs in flight, result words and pending estimate reads. The tone source must
   restart at an occasion boundary with it, because the tone port carries no occasion marker. The core
   then requests a copy of the configuration by itself and keeps ``job_ready`` low until the copy
-  arrives. It does not run on reset values that software did not write.
+  arrives. It does not run on reset values that software did not write. It raises that request
+  only after the acknowledge has been low for 63 cycles, so that no late answer to a request
+  that the reset withdrew is taken for the new one (``pclk`` period at most 28 ``clk`` periods).
 - An APB reset alone returns the shadow registers to their reset values. The core keeps its
   copy until the next apply job.
 
