@@ -114,7 +114,7 @@ Scan, ``shift``     ``scan_*``         south   4 ns          4 ns
 
 APB budgets are against ``pclk``. In ``shift`` every port has 4 ns against its clock. The symbol
 bus pins take the lowest 20 µm of the west and east edges, on M4 and M6. The job pins lie between
-x = 125 µm and 175 µm and the result pins between 175 µm and 230 µm on the north edge.
+x = 177 µm and 245 µm and the result pins between 246 µm and 322 µm on the north edge.
 
 The reset pins and the crossings between ``clk`` and ``pclk`` are bounded to one ``clk`` period
 with ``set_max_delay -ignore_clock_latency`` and carry no hold check. Your paths to ``rst_n`` and

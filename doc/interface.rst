@@ -80,9 +80,10 @@ Bits     Field
 You send the 703 REs of an occasion in the order given in the specification (section "RE
 numbering"), and occasions back to back without a marker. The block counts the REs itself.
 Occasion n after a core reset is stored in slot n mod 2. A slot is FREE, FILLING from its first
-RE, FULL after its last RE, and FREE again when a release job for it runs. ``tone_ready`` is 1
-when the core is out of reset and the slot in turn is FREE or FILLING. Ingest waits while that slot
-is FULL, even if the other slot is FREE.
+RE, FULL 13 cycles after the edge that accepts its last RE (the slot in turn changes at that
+edge), and FREE again when a release job for it runs. ``tone_ready`` is 1 when the core is out
+of reset and the slot in turn is FREE or FILLING. Ingest waits while that slot is FULL, even if
+the other slot is FREE.
 
 
 Jobs
@@ -140,13 +141,14 @@ occasion that its slot holds at that moment. A job that is queued while its slot
 FILLING, or directly behind the release of its own slot, therefore waits for ingest and works on
 the occasion that is then stored in the slot.
 
-An apply job waits until all earlier jobs have emitted their words and the lanes, the decision
-unit and the DMRS estimator are idle. Behind a DMRS job this means that the job's bank reads, its
-phasor accumulation and all its estimate writes are complete, so the whole DMRS job runs with the
-configuration that was in use when it started.
+An apply job waits until all earlier jobs have written their words into the result FIFO, taken
+or not, and the lanes, the decision unit and the DMRS estimator are idle. Behind a DMRS job this
+means that the job's bank reads, its phasor accumulation and all its estimate writes are
+complete, so the whole DMRS job runs with the configuration that was in use when it started.
 
-The job queue holds four jobs. ``job_ready`` is 1 when the core is out of reset, a
-configuration copy has arrived since the core reset, and the queue is not full.
+The job queue holds four jobs. A job leaves the queue when it starts, but a running apply job
+keeps its place until its APPLIED word is written. ``job_ready`` is 1 when the core is out of
+reset, a configuration copy has arrived since the core reset, and the queue is not full.
 
 Because jobs run in order, a job that waits for its slot also holds back all later jobs. If
 you queue a job for a FREE slot that is not in turn ahead of the release of the slot in turn,
@@ -225,8 +227,9 @@ Bits     Field
 1:0      slot 0 state (0 FREE, 1 FILLING, 2 FULL)
 3:2      slot 1 state
 4        slot in turn for ingest
-7:5      jobs waiting in the queue
-15:8     ERROR words since the core reset, saturating at 255
+7:5      jobs in the queue, the apply job that takes the snapshot included
+15:8     ERROR words written into the result FIFO since the core reset,
+         saturating at 255
 23:16    apply jobs completed since the core reset, modulo 256
 =======  ==========================================================================
 

@@ -129,9 +129,10 @@ Occasion n after a core reset is stored in slot n mod 2, in strict alternation. 
 written to bank r mod 8 at address 128 × slot + r div 8. A slot uses rows 0 to 87 of its half
 of each bank.
 
-A slot moves from FREE to FILLING on its first RE, to FULL after RE 702, and back to FREE when
-a release job for it runs. Ingest waits while the slot in turn is FULL. Strict alternation
-keeps the mapping from occasions to slots fixed when slots are released out of order.
+A slot moves from FREE to FILLING on its first RE, to FULL 13 cycles after the edge that accepts
+RE 702 (the slot in turn changes at that edge), and back to FREE when a release job for it runs.
+Ingest waits while the slot in turn is FULL. Strict alternation keeps the mapping from occasions
+to slots fixed when slots are released out of order.
 
 Bank reads and writes
 ---------------------
@@ -615,7 +616,7 @@ Placement
 
 ::
 
-              north: job_* (x 125 to 175)      result_* (x 175 to 230)
+              north: job_* (x 177 to 245)      result_* (x 246 to 322)
    +---------------------------------------------------------------------+
    |        | B1 |c| B5 | B3 |c| B7 | lanes,             | decision,      |
    | ingest | MY |h| R0 | MY |h| R0 | groups 2 and 3     | sequencer      |
@@ -623,7 +624,7 @@ Placement
    | tone_* | B0 |c| B4 | B2 |c| B6 | lanes,             | DMRS   | EST  | est_*
    |        | MY |h| R0 | MY |h| R0 | groups 0 and 1     |        | R0   |
    +---------------------------------------------------------------------+
-   | bus_in_* > stage 1 (x ~ 78)    APB, scan, clk    stage 2 (x ~ 156) > bus_out_*
+   | bus_in_* > stage 1 (x ~ 110)   APB, scan, clk    stage 2 (x ~ 219) > bus_out_*
    +---------------------------------------------------------------------+
               south: p*, pclk, presetn, scan_*, clk, rst_n
 
@@ -648,7 +649,7 @@ Edge          Pins
 ============  ===================================================================
 West          ``bus_in_*`` in the lowest 20 µm, ``tone_*`` above them
 East          ``bus_out_*`` in the lowest 20 µm, ``est_*`` above the estimate bank
-North         ``job_*`` (x 125 to 175 µm), ``result_*`` (x 175 to 230 µm)
+North         ``job_*`` (x 177 to 245 µm), ``result_*`` (x 246 to 322 µm)
 South         APB, ``pclk``, ``presetn``, scan, ``clk``, ``rst_n``
 ============  ===================================================================
 
@@ -656,9 +657,9 @@ Bus band
 --------
 
 The symbol bus crosses the block from west to east. Its two stages are fenced at a third and
-two thirds of the width (x about 78 µm and 156 µm), in a band of about 20 µm along the south
+two thirds of the width (x about 110 µm and 219 µm), in a band of about 20 µm along the south
 edge, and it runs on M4 and M6 there. The bus therefore does not pass between the banks and the
-lanes, and each stage drives about 78 µm of wire. The bus pins use M4 and M6 in the lowest
+lanes, and each stage drives about 110 µm of wire. The bus pins use M4 and M6 in the lowest
 20 µm of the west and east edges. With the estimate bank above a 15 µm band, its obstruction
 left about 254 pin slots for the 257 ``bus_out`` pins, and a 20 µm band gives about a third more.
 
