@@ -440,11 +440,16 @@ def run(entries, occasions):
     """Run an entry list against a list of occasions (arrays of 703 x 4 ints).
 
     Entries are tuples: ("job", word) or ("job", word, "filling"), ("apb_write", address, data,
-    strobe), ("apb_write_early", address, data, strobe), ("apb_read", address), ("apb_reset",),
-    ("wait", cycles), ("drain", cycles), ("tone_stall", percent) and ("core_reset",
-    occasion_index). A job marked "filling" must be accepted while its own occasion is being
-    ingested. Returns the result words, the estimate words and the entries completed with the
-    expected values that the bench needs.
+    strobe), ("apb_write_early", address, data, strobe), ("apb_write_timed", address, data,
+    strobe), ("apb_read", address) or ("apb_read", REGISTER_STATUS, slots), ("apb_reset",),
+    ("wait", cycles), ("drain", cycles), ("tone_stall", percent), ("reset_plan", plan, cycles,
+    parameter, slots, data) and ("core_reset", occasion_index). A job marked "filling" must be
+    accepted while its own occasion is being ingested. The bench makes a timed write at the moment
+    that the next reset plan gives, before that reset ends or before the next job. A STATUS read or
+    a reset plan that gives slots expects the model's snapshot with those bits 7:0 (slot states,
+    turn and queue), which the case fixes by its traffic, and the plan carries that snapshot in
+    place of its data. Returns the result words, the estimate words and the entries completed with
+    the expected values that the bench needs.
     """
     early_targets = early_write_targets(entries)
     early_done = set()
@@ -467,7 +472,12 @@ def run(entries, occasions):
         if kind == "apb_write":
             _, address, data, strobe = entry
             error = apb_write(shadow, address, data, strobe)
-            completed.append(("apb_write", address, data, strobe, error, 0))
+            completed.append(("apb_write", address, data, strobe, error, 0, 0))
+            continue
+        if kind == "apb_write_timed":
+            _, address, data, strobe = entry
+            error = apb_write(shadow, address, data, strobe)
+            completed.append(("apb_write", address, data, strobe, error, 0, 1))
             continue
         if kind == "apb_write_early":
             _, address, data, strobe = entry
@@ -475,13 +485,20 @@ def run(entries, occasions):
                 error = apb_write(dict(shadow), address, data, strobe)
             else:
                 error = apb_write(shadow, address, data, strobe)
-            completed.append(("apb_write", address, data, strobe, error, 1))
+            completed.append(("apb_write", address, data, strobe, error, 1, 0))
             continue
         if kind == "apb_read":
             address = entry[1]
             data, error = apb_read(shadow, status, address)
             mask = 0b0110 if address == REGISTER_STATUS else 0b1111
+            if address == REGISTER_STATUS and len(entry) > 2:
+                data |= entry[2]
+                mask = 0b1111
             completed.append(("apb_read", address, data, mask, error))
+            continue
+        if kind == "reset_plan":
+            _, plan, cycles, parameter, slots, data = entry
+            completed.append(("reset_plan", plan, cycles, parameter, data if slots is None else status | slots))
             continue
         if kind == "apb_reset":
             shadow = reset_shadow()

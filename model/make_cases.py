@@ -24,6 +24,13 @@ KIND_WAIT = 0x05
 KIND_DRAIN = 0x06
 KIND_CORE_RESET = 0x07
 KIND_TONE_STALL = 0x08
+KIND_RESET_PLAN = 0x09
+
+# Shapes of the core reset that follows a reset plan
+PLAN_PAIR_IN_COPY = 1
+PLAN_CUT_APPLY = 2
+PLAN_PAIR_THEN_APPLY = 3
+PLAN_RESULT_WORD = 4
 
 NR, LTE, DMRS, RELEASE, APPLY = 1, 2, 3, 4, 5
 LANES = 16
@@ -147,8 +154,8 @@ def encode_entry(entry):
             value |= 1 << 49 | entry[3] << 32
         return value
     if kind == "apb_write":
-        _, address, data, strobe, error, early = entry
-        return (KIND_APB_WRITE << 56 | early << 53 | error << 52 | strobe << 48 | address << 32
+        _, address, data, strobe, error, early, timed = entry
+        return (KIND_APB_WRITE << 56 | timed << 54 | early << 53 | error << 52 | strobe << 48 | address << 32
                 | (data & 0xFFFFFFFF))
     if kind == "apb_read":
         _, address, data, mask, error = entry
@@ -164,6 +171,9 @@ def encode_entry(entry):
     if kind == "core_reset":
         _, dmrs_index, occasion_index, result_index = entry
         return KIND_CORE_RESET << 56 | dmrs_index << 48 | occasion_index << 32 | result_index
+    if kind == "reset_plan":
+        _, plan, cycles, parameter, data = entry
+        return KIND_RESET_PLAN << 56 | plan << 52 | (cycles & 0xFF) << 40 | parameter << 32 | data
     raise ValueError(kind)
 
 
@@ -175,8 +185,10 @@ def estimated_cycles(entries, occasions):
         if entry[0] == "job":
             opcode = entry[1] >> 28 & 0xF
             cycles += {NR: 720, LTE: 160, DMRS: 700, RELEASE: 20, APPLY: 250}.get(opcode, 10)
-        elif entry[0] in ("apb_write", "apb_write_early", "apb_read"):
+        elif entry[0] in ("apb_write", "apb_write_early", "apb_write_timed", "apb_read"):
             cycles += 60
+        elif entry[0] == "reset_plan":
+            cycles += 300
         elif entry[0] == "tone_stall":
             # Allow four occasions at the slower tone rate
             cycles += 4 * model.OCCASION_RES * 100 // max(1, 100 - entry[1])
@@ -314,6 +326,19 @@ def squarer_coverage(trace, occasions):
                 if rounded_energy[part] != truncated_energy[part]:
                     rounded.add((lane, shift, part))
     return bands, rounded
+
+
+def threshold_shows(occasion, opcode, n2, segment, shift):
+    # Tell whether the candidate's hit count differs at thresholds 0 and 0xFFFF
+    counts = []
+    for threshold in (0, 0xFFFF):
+        config = {"threshold": threshold, "segment": segment, "shift": shift}
+        if opcode == NR:
+            hits = model.nr_candidate(occasion, 3, n2, config)[0]
+        else:
+            hits = model.lte_candidate(occasion, 3, n2, config)[0]
+        counts.append(len(hits))
+    return counts[0] != counts[1]
 
 
 def random_cell(rng):
@@ -847,7 +872,70 @@ def case_core_reset():
     builder.apply(threshold=40, segment=2, shift=3)
     builder.add("drain", 50)
     builder.add("apb_read", model.REGISTER_STATUS)
-    return "core reset alone in mid-traffic", builder.entries, occasions
+
+    # Restart ingest at one more occasion, or past the last one where a sweep needs no candidate
+    n1, n2, _ = random_cell(rng)
+    sweep = len(occasions)
+    no_tones = sweep + 1
+    occasions.append(build_occasion(rng, nr=(n1, n2)))
+    for opcode in (NR, LTE):
+        if not threshold_shows(occasions[sweep], opcode, n2, segment=0, shift=1):
+            raise ValueError("core_reset case: opcode %d finds the same hits at thresholds 0 and 0xFFFF" % opcode)
+    builder.add("drain", 50)
+    builder.apply(threshold=0xFFFF, segment=0, shift=1)
+    threshold = 0xFFFF
+
+    # Sweep a second reset over the copy that the first one requested, with THRESHOLD written in its
+    # last cycle. The offsets count from the cycle at which job_ready rose after the lone reset above.
+    for offset in range(-64, 1, 4):
+        threshold ^= 0xFFFF
+        builder.add("apb_write_timed", model.REGISTER_THRESHOLD, threshold, 0xF)
+        builder.add("reset_plan", PLAN_PAIR_IN_COPY, offset, 0, None, 0)
+        builder.add("core_reset", sweep)
+        builder.job(NR, slot=0, n2=n2)
+        builder.add("drain", 20)
+
+    # Cut an apply job by a core reset at each cycle of its handshake. Both apply jobs take the same
+    # shadow, and the other threshold is written in the reset. Every eighth reset restarts ingest for an
+    # LTE candidate, which shows the threshold in use. Each snapshot counts its own apply job in the
+    # queue, with slot states FULL and FREE behind a candidate and FREE and FREE without tones.
+    slots = 0x32
+    for cut in range(73):
+        builder.job(None, raw=7 << 28 | builder.next_tag())
+        builder.job(APPLY)
+        builder.add("apb_read", model.REGISTER_STATUS, slots)
+        builder.job(APPLY)
+        threshold ^= 0xFFFF
+        builder.add("apb_write_timed", model.REGISTER_THRESHOLD, threshold, 0xF)
+        builder.add("reset_plan", PLAN_CUT_APPLY, cut, 0, slots, 0)
+        checked = cut % 8 == 7
+        builder.add("core_reset", sweep if checked else no_tones)
+        if checked:
+            builder.job(LTE, slot=0, n2=n2)
+        slots = 0x32 if checked else 0x20
+
+    # Present an apply job 0, 3 or 6 cycles after job_ready rises behind two close resets, the first
+    # placed over one pclk period, and behind a THRESHOLD write that completes after them. Slot 0 is
+    # FILLING when its request rises, and the apply job is alone in the queue.
+    for gap in range(14, 21):
+        delay = 3 * ((gap - 14) % 3)
+        for phase in range(0, 11, 2):
+            builder.add("apb_write_timed", model.REGISTER_THRESHOLD, 0x100 + 16 * gap + phase, 0xF)
+            builder.add("reset_plan", PLAN_PAIR_THEN_APPLY, gap, delay, None, phase)
+            builder.add("core_reset", sweep)
+            builder.job(APPLY)
+            builder.add("apb_read", model.REGISTER_STATUS, 0x21)
+
+    # Reset the core while eight ERROR words wait on the result port, or stream from it once
+    # result_ready rises
+    for ready_low in (1, 0):
+        for delay in range(6):
+            builder.add("reset_plan", PLAN_RESULT_WORD, delay, ready_low, None, 0)
+            for _ in range(8):
+                builder.job(None, raw=7 << 28 | builder.next_tag())
+            builder.add("core_reset", no_tones)
+    description = "core reset alone in mid-traffic, close resets, cut apply jobs, reset under a result word"
+    return description, builder.entries, occasions
 
 
 def case_apb_reset():
