@@ -22,7 +22,9 @@ Clocks
 You provide two clocks:
 
 - ``clk`` at 1105.92 MHz (904.2 ps) for the core and all interfaces except APB and scan,
-- ``pclk`` at 100 MHz, asynchronous to ``clk``, for APB4.
+- ``pclk`` at 100 MHz, asynchronous to ``clk``, for APB4. Its period must not exceed 28 ``clk``
+  periods (25 ns), or a core reset can leave the core on a stale configuration copy
+  (*Belay-SSD interface*, section "Resets").
 
 In scan shift mode both clocks run at 10 ns with ``scan_en`` at 1. Both clock pins are on the
 south edge.

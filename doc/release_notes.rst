@@ -16,9 +16,20 @@ Changes from release 1.1
 =================================  ============================================================
 Item                               Change
 =================================  ============================================================
-RTL                                Release 1.0's RTL with release 1.1's SRAM clock gating applied
-                                   (``git diff 7c73319 -- rtl/`` is that change and nothing else);
-                                   ``tb/`` and ``tests/cases/`` are unchanged
+RTL                                Release 1.0's RTL with release 1.1's SRAM clock gating
+                                   applied, and a core reset alone made safe for the
+                                   configuration handshake and the result port (run bench_03)
+Core reset                         The core requests its configuration copy only after the
+                                   acknowledge has been low for 63 ``clk`` cycles, takes the
+                                   status snapshot only when its request rises, and drops
+                                   ``result_valid`` from the first cycle of the reset. Release
+                                   1.1 could run on a stale copy after two close core resets, read
+                                   STATUS as 0 after a cut apply, and offer a result word in the
+                                   first cycle of a reset
+Testbench                          The ``core_reset`` run sweeps two close resets, an apply cut
+                                   at each cycle, an apply behind two resets and a reset under
+                                   waiting result words; every APPLIED word must come more than
+                                   three ``pclk`` periods after its apply job
 Clock tree                         The nine SRAM gates are in the netlist from synthesis. The tree
                                    stage sizes each to ICGx4, places it beside its SRAM clock pin
                                    and clocks it by a buffer of its own two levels above the leaf
@@ -54,6 +65,8 @@ Known limitations so far:
   extensions of every net: its result fails ``routing``, ``drc`` and ``lvs`` (run build_03).
 - No views of release 2.0 are committed, and the integration notes give releases 1.0 and 1.1.
 - The detailed-route peak meets its 40 GB target by 0.12 GB.
+- The ``pclk`` period must not exceed 28 ``clk`` periods (25 ns), or a core reset can leave the
+  core on a stale configuration copy. Only the 10 ns ``pclk`` of the testbench was simulated.
 
 Release 1.1
 ===========
@@ -207,6 +220,12 @@ Known limitations
 
 - The block is signed off (SIGNOFF PASS in run signoff_06 and in the release run), with the
   coverage stated in *Belay-SSD integration notes*, section "What is signed off".
+- A core reset alone is not safe for the configuration handshake (found by the tests of run
+  bench_03, mended in release 2.0). After two core resets close together, or a core reset during
+  an apply job, the core can run on a configuration copy older than the shadow with no APPLIED
+  word to show it, and STATUS can read 0 or be captured while it changes. ``result_valid`` stays
+  1 in the first cycle of a core reset, so a word can be taken then. Apply a configuration again
+  after every core reset, and do not take a result word while ``rst_n`` is low.
 - The release run spanned two working sessions: ``make signoff`` from the empty build folder
   built every stage in the first, whose end stopped its sign-off step with no verdict; started
   again in the same clone at the same commit with no file changed, it kept the stages, ran the

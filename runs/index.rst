@@ -80,11 +80,13 @@ route_memory_01; the sign-off row judged grid C's routed layout without the timi
 In the build_02 rows, placed (1) is build_01's grid C placement and placed (gplB) the placement
 that keeps only the second timing iteration's repair; both are timed by ``make place-report``
 before any repair after global placement, hold at FF.
-Run bench_01_ records the bench, mutants and coverage, and run bench_02_ the tests added for the
-survivors of the mutants run on the RTL of ``22fe069``.
+Run bench_01_ records the bench, mutants and coverage, run bench_02_ the tests added for the
+survivors of the mutants run on the RTL of ``22fe069``, and run bench_03_ the core reset tests
+that failed before the mend of ``0d38200``.
 
 .. _bench_01: bench_01.rst
 .. _bench_02: bench_02.rst
+.. _bench_03: bench_03.rst
 
 The repaired row is from ``flow/report_repaired.tcl`` on a copy of the placed database. The
 closure_01 global-route row re-times the global-route database with placement parasitics, since
@@ -133,7 +135,7 @@ RTL freeze
 The RTL is frozen at commit ``22fe069``, the RTL of run signoff_01. An RTL change after it needs a
 reason from a report, a review or a failing test, which is recorded here with the change.
 
-The RTL changed once after the freeze:
+The RTL changed three times after the freeze:
 
 - The DMRS estimator's complex MAC (``complex_mac``) no longer registers the bits of its chunk
   rows that the product adder fixes to constants, the sum rows from bit WIDTH up and the carry
@@ -143,4 +145,11 @@ The RTL changed once after the freeze:
   constants, so the check found no partner for 42 of them and left 28 accumulator bits unproved.
   With the change the bench passes 12 of 12 runs, mutants and coverage pass, and the rtl check on
   the floorplan netlist proves 20,010 of 20,010 registers (run closure_01_).
+- Release 1.1's SRAM clock gating, applied to ``rtl/`` for release 2.0 (``0e5df85``): each SRAM's
+  clock is gated by its registered chip enable. The reason is the idle power of release 1.0.
+- A core reset alone (``0d38200``): the core raises its configuration request only after the
+  acknowledge has been low for 63 cycles, loads the status snapshot only when that request rises,
+  and gates ``result_valid`` with the synchronized core reset. The reason is the failing tests of
+  run bench_03_: a stale configuration after two close resets, STATUS 0 after a cut apply, and a
+  result word offered in the first cycle of a reset.
 
