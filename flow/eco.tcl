@@ -557,7 +557,8 @@ if {[env_var_equals ECO_CHECK_ONLY 1]} {
   exit
 }
 
-# Clear the changed nets' wires and write the edit for the route session, which reads it as DEF
+# Clear the changed nets' wires and write the edit for the route session, as a database, and as DEF for the
+# patch rectangles of the routed nets
 foreach name $changed {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -565,6 +566,7 @@ foreach name $changed {
   }
 }
 global_connect
+write_db $results/5_4_eco_edit.odb
 write_def $results/5_4_eco_edit.def
 write_sdc -no_timestamp $results/6_1_fill.sdc
 foreach {file names} [list 5_4_eco_changed.txt $changed 5_4_eco_cells.txt [concat $new_cells $resized]] {

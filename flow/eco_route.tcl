@@ -1,15 +1,13 @@
 # Timing ECO: route and timing of the edit
 
-# Read the libraries and the edited design, which the edit session wrote as DEF
+# Read the libraries and the edited design
+# The edit is read as the database that the edit session wrote. Read back from DEF, every net's wiring was
+# joined into new paths whose wire ends had lost their extensions, which left thousands of minimum-area and
+# spacing faults on the unchanged nets.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
 set results $::env(RESULTS_DIR)
-log_cmd read_def $results/5_4_eco_edit.def
+log_cmd read_db $results/5_4_eco_edit.odb
 
 # Give the layers and cuts the flow's resistances before anything is extracted, as the final report does
 # when it loads the design. Without them every net was extracted with less resistance, and the clock sinks

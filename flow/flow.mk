@@ -68,7 +68,7 @@ restart-place:
 	$(ORFS) 3_3_place_gp
 
 # Repair the last timing misses on the routed base run, on its extraction, into the eco variant, and give
-# that variant the flow's final report and GDS. The edit session writes the edit as DEF, the route session
+# that variant the flow's final report and GDS. The edit session writes the edit as a database, the route session
 # routes the changed nets around the held wiring and times the result again. Each session is stopped once
 # ECO_TIME_LIMIT has passed, and the results of an earlier round are removed first, so that a failed round
 # leaves no database behind.
