@@ -22,7 +22,13 @@ limitations in [doc/release_notes.rst](doc/release_notes.rst), and the review of
 |---|---|---|
 | 1.0 | `7c73319` | Released and signed off (run release_02, `--release`, SIGNOFF PASS). The first full build. |
 | 1.1 | `e344f13` | Released and signed off (run release_04, `--release`, SIGNOFF PASS). SRAM clock gating as a functional ECO on release 1.0's layout. |
-| 2.0 | not released | In development on `main`: release 1.1's function in `rtl/`, a new layout from synthesis, on a flow that routes within the machine's memory. |
+| 2.0 | not released | In development on `main`: release 1.1's function in `rtl/` with a core reset alone made safe, a new layout from synthesis, on a flow that routes within the machine's memory. |
+
+Releases 1.0 and 1.1 share a fault of a core reset alone, mended in `rtl/` for release 2.0 (run
+[bench_03](runs/bench_03.rst)): after two core resets close together, or one during an apply
+job, the core can run on a configuration older than the shadow, STATUS can read 0, and
+`result_valid` is 1 in the first cycle of the reset. With those releases, apply the configuration
+again after every core reset and take no result word while `rst_n` is low.
 
 Releases 1.0 and 1.1 are rebuilt from their release commits: check out the commit into an empty
 folder and run `make signoff THREADS=12` there (release 1.1's commit builds both). Their detailed
@@ -33,32 +39,44 @@ and they take about five hours. Their views stay at their commits (`views/` of `
 
 ## Release 2.0 status
 
-Release 2.0 is not signed off. Its first `make signoff` (run [build_03](runs/build_03.rst),
-commit `7380972`, empty build folder, 12 threads) built the layout in 149 minutes with detailed
-routing at 0 violations and a peak of 39.88 GB with no swap file. Judged without the timing ECO
-it gives SIGNOFF FAIL with 27 checks passing: setup +20.1 ps and hold +8.2 ps at the worst
-corners, IR 1.62%, full load 77.70 mW, every own check passing (idle 6.78 mW); it fails
-`electrical` (39 scan-enable pins up to 0.347 ns against 0.32) and `rebuilt` (`views/` still
-holds release 1.0's views). Closed since run build_01: the lane that global placement drew
-across the die (run [build_02](runs/build_02.rst), `GPL_KEEP_OVERFLOW`), the tree stage's
-ORD-2018 risk (unloaded buffers now go at global route), the SRAM clocks one gate delay late
-(now 5 to 40 ps after the leaf, run build_02), and the ECO stage's RSZ-3006 stop (`fca8247`).
+Release 2.0 is not signed off, and no layout of its current RTL has been signed off.
+
+The RTL now mends a core reset alone (`0d38200`): the core requests its configuration copy only
+once the handshake's acknowledge has been low for 63 `clk` cycles, which holds while the `pclk`
+period is at most 28 `clk` periods (25 ns), it takes the status snapshot only when its request
+rises, and `result_valid` is 0 from the first cycle of a core reset. The `core_reset` bench run
+sweeps these cases; its new checks fail on the RTL before the mend and pass after it, and the
+function sign-off (`lock`, `design`, `bench`, `mutants`, `coverage`) passes (run bench_03).
+
+The layout of this RTL, run [build_04](runs/build_04.rst) (commit `0d38200`, empty build folder,
+12 threads), reached detailed routing with 0 global-route overflow. It ran on a machine that
+took about 1.7 times as long as run build_03's for every stage, so it did not reach the timing
+ECO stage or sign-off within its working session.
+
+The last sign-off figures of release 2.0 are from run [build_03](runs/build_03.rst) (commit
+`7380972`, the RTL before the mend), in the table below. Its `make signoff` built the layout in
+149 minutes with detailed routing at 0 violations and a peak of 39.88 GB with no swap file.
+Judged without the timing ECO it gave SIGNOFF FAIL with 27 checks passing and every own check
+passing. It failed `electrical` (39 scan-enable pins up to 0.347 ns against 0.32) and `rebuilt`
+(`views/` still holds release 1.0's views).
 
 Open:
 
-- The timing ECO stage damages the wiring: its result on run build_03's layout fixes the slew
-  pins and passes timing, but fails `routing`, `drc` and `lvs` (wire ends lose their extensions
-  in the DEF round trip of its route session; run build_03 gives the cause and the fix to try).
-- No views of release 2.0 are committed, no release run has been made, and the integration notes
-  give releases 1.0 and 1.1 only.
-- The detailed-route peak meets the 40 GB target by 0.12 GB.
+- The timing ECO stage damaged the wiring of run build_03's layout in the DEF round trip of its
+  route session, so that its result failed `routing`, `drc` and `lvs`. The route session now
+  reads the edit as a database (`d8a9491`), which has not yet run on a layout.
+- No layout of the mended RTL has been through the timing ECO or sign-off, no views of release
+  2.0 are committed, no release run has been made, and the integration notes give releases 1.0
+  and 1.1 only.
+- The detailed-route peak met the 40 GB target by 0.12 GB in run build_03.
 
 ## Targets and measured results
 
 Release 1.1's figures come from its release run [release_04](runs/release_04.rst) (`--release`,
 SIGNOFF PASS). Release 2.0's come from `make signoff` of run [build_03](runs/build_03.rst) at
 commit `7380972`, on the layout without the timing ECO, which is not a sign-off of the release
-(SIGNOFF FAIL). Release 1.0's figures are in the release notes.
+(SIGNOFF FAIL), and from the RTL before the core reset mend. Release 1.0's figures are in the
+release notes.
 
 | Target (specification) | Release 1.1 | Release 2.0 (build_03, no ECO) | Where |
 |---|---|---|---|
