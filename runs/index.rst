@@ -60,6 +60,7 @@ build_03_          0e5df85      sign-off, base  +20.1     0         +8.2       0
 build_03_          0e5df85      sign-off, ECO   +20.1     0         +10.8      0         fail     21,426
 build_04_          0d38200      clock tree      -12.9     not read  +15.0      not run   not run  not read
 build_04_          0d38200      global route    not read  not read  +15.0      0         not run  not read
+build_04_          0d38200      detailed route  not read  not read  not read   0         stopped  not read
 =================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 
 .. _place_01: place_01.rst
@@ -84,7 +85,8 @@ In the build_02 rows, placed (1) is build_01's grid C placement and placed (gplB
 that keeps only the second timing iteration's repair; both are timed by ``make place-report``
 before any repair after global placement, hold at FF.
 Run build_04 is the flow of the RTL with the core reset mend (``0d38200``). Its global-route row
-gives the hold repair's last figure; the setup slack of that stage was not read.
+gives the hold repair's last figure; the setup slack of that stage was not read. Its detailed
+route was stopped in the second optimization pass, with 2,929 violations left by the first.
 Run bench_01_ records the bench, mutants and coverage, run bench_02_ the tests added for the
 survivors of the mutants run on the RTL of ``22fe069``, and run bench_03_ the core reset tests
 that failed before the mend of ``0d38200``.

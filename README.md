@@ -50,8 +50,10 @@ function sign-off (`lock`, `design`, `bench`, `mutants`, `coverage`) passes (run
 
 The layout of this RTL, run [build_04](runs/build_04.rst) (commit `0d38200`, empty build folder,
 12 threads), reached detailed routing with 0 global-route overflow. It ran on a machine that
-took about 1.7 times as long as run build_03's for every stage, so it did not reach the timing
-ECO stage or sign-off within its working session.
+took about 1.7 times as long as run build_03's for every stage, and its detailed route (2,929
+violations after the first optimization pass, 39.51 GB in the router's log) was stopped in its
+second optimization pass to land within the working session. It has no routed database, timing
+ECO or sign-off.
 
 The last sign-off figures of release 2.0 are from run [build_03](runs/build_03.rst) (commit
 `7380972`, the RTL before the mend), in the table below. Its `make signoff` built the layout in
