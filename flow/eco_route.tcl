@@ -236,6 +236,13 @@ if {[llength $to_route]} {
   if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
     lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
   }
+  # Remove the pin access points that the base route stored in the database. With them in place the
+  # router crashed while writing its own access points back after the route.
+  set access_points [$block getAccessPoints]
+  puts "eco: clearing [llength $access_points] access points of the routed database"
+  foreach access_point $access_points {
+    odb::dbAccessPoint_destroy $access_point
+  }
   log_cmd detailed_route -output_drc $drc_report {*}$route_args
   report_memory detail_routed
 }
