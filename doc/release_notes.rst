@@ -61,10 +61,14 @@ failing ``electrical`` (39 scan-enable pins over the slew limit) and ``rebuilt``
 
 Known limitations so far:
 
-- The timing ECO stage's route session reads the edit as DEF, which loses the wire-end
-  extensions of every net: its result fails ``routing``, ``drc`` and ``lvs`` (run build_03).
+- The timing ECO stage's route session read the edit as DEF, which lost the wire-end
+  extensions of every net, so its result failed ``routing``, ``drc`` and ``lvs`` (run build_03).
+  It now reads the edit as a database, and on the layout of run build_05 it crashed in the
+  router's write of access points. It now removes the stored access points first, which passed
+  the session's own checks in a trial, but no complete ECO result of the mended RTL exists.
 - No views of release 2.0 are committed, and the integration notes give releases 1.0 and 1.1.
-- The detailed-route peak meets its 40 GB target by 0.12 GB.
+- The detailed-route peak misses its 40 GB target: 41.05 GB resident in run build_05, with no
+  swap file (39.88 GB in run build_03).
 - The ``pclk`` period must not exceed 28 ``clk`` periods (25 ns), or a core reset can leave the
   core on a stale configuration copy. Only the 10 ns ``pclk`` of the testbench was simulated.
 

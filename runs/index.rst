@@ -61,6 +61,7 @@ build_03_          0e5df85      sign-off, ECO   +20.1     0         +10.8      0
 build_04_          0d38200      clock tree      -12.9     not read  +15.0      not run   not run  not read
 build_04_          0d38200      global route    not read  not read  +15.0      0         not run  not read
 build_04_          0d38200      detailed route  not read  not read  not read   0         stopped  not read
+build_05_          3f8d2e3      detailed route  +15.1     0         +2.0       0         0        not read
 =================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 
 .. _place_01: place_01.rst
@@ -71,6 +72,7 @@ build_04_          0d38200      detailed route  not read  not read  not read   0
 .. _build_02: build_02.rst
 .. _build_03: build_03.rst
 .. _build_04: build_04.rst
+.. _build_05: build_05.rst
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
 
@@ -87,6 +89,9 @@ before any repair after global placement, hold at FF.
 Run build_04 is the flow of the RTL with the core reset mend (``0d38200``). Its global-route row
 gives the hold repair's last figure; the setup slack of that stage was not read. Its detailed
 route was stopped in the second optimization pass, with 2,929 violations left by the first.
+Run build_05 routed run build_04's global-route database, whose netlist equals the synthesis of
+``3f8d2e3``. Its detailed-route row gives the timing ECO stage's reading of the extraction, setup
+at SS and hold at FF; the ECO stage's route session then crashed.
 Run bench_01_ records the bench, mutants and coverage, run bench_02_ the tests added for the
 survivors of the mutants run on the RTL of ``22fe069``, and run bench_03_ the core reset tests
 that failed before the mend of ``0d38200``.

@@ -48,12 +48,18 @@ rises, and `result_valid` is 0 from the first cycle of a core reset. The `core_r
 sweeps these cases; its new checks fail on the RTL before the mend and pass after it, and the
 function sign-off (`lock`, `design`, `bench`, `mutants`, `coverage`) passes (run bench_03).
 
-The layout of this RTL, run [build_04](runs/build_04.rst) (commit `0d38200`, empty build folder,
-12 threads), reached detailed routing with 0 global-route overflow. It ran on a machine that
-took about 1.7 times as long as run build_03's for every stage, and its detailed route (2,929
-violations after the first optimization pass, 39.51 GB in the router's log) was stopped in its
-second optimization pass to land within the working session. It has no routed database, timing
-ECO or sign-off.
+The layout of this RTL was built by run [build_04](runs/build_04.rst) (commit `0d38200`, empty
+build folder, 12 threads) up to global route, with 0 overflow. Run [build_05](runs/build_05.rst)
+(commit `3f8d2e3`, whose synthesis gives the same netlist byte for byte) routed that database to
+0 violations in 276 minutes on 12 threads, with a resident peak of 41.05 GB and no swap file,
+which misses the 40 GB target by 1.05 GB. The extraction of the routed layout reads setup +15.1
+ps at SS and hold +2.0 ps at FF in the flow's view. The timing ECO stage's edit passed its checks
+(39 Vt swaps, 36 added cells, 73 changed nets), but its route session, which now reads the edit as a
+database, crashed in the router's write of pin access points after routing the changed nets to
+0 violations. A trial of the route session that first removes the stored access points passed
+all of the session's checks (hold +10.2 ps at FF, no clock sink moved by more than 2 ps), and
+`flow/eco_route.tcl` now does so, but `make eco` has not run end to end with it. There is no
+complete ECO result, no views and no sign-off of the mended RTL.
 
 The last sign-off figures of release 2.0 are from run [build_03](runs/build_03.rst) (commit
 `7380972`, the RTL before the mend), in the table below. Its `make signoff` built the layout in
@@ -65,12 +71,16 @@ passing. It failed `electrical` (39 scan-enable pins up to 0.347 ns against 0.32
 Open:
 
 - The timing ECO stage damaged the wiring of run build_03's layout in the DEF round trip of its
-  route session, so that its result failed `routing`, `drc` and `lvs`. The route session now
-  reads the edit as a database (`d8a9491`), which has not yet run on a layout.
+  route session, so that its result failed `routing`, `drc` and `lvs`. Reading the edit as a
+  database (`d8a9491`) avoids the round trip, but its route session crashed on run build_05's
+  layout in the router's write of access points (run build_05). The route session now removes the
+  stored access points first, which passed the session's checks in a trial; sign-off's `routing`,
+  `drc` and `lvs` have not read a result of it.
 - No layout of the mended RTL has been through the timing ECO or sign-off, no views of release
   2.0 are committed, no release run has been made, and the integration notes give releases 1.0
   and 1.1 only.
-- The detailed-route peak met the 40 GB target by 0.12 GB in run build_03.
+- The detailed-route peak misses the 40 GB target: 41.05 GB resident in run build_05 (39.88 GB
+  in run build_03, on the RTL before the mend).
 
 ## Targets and measured results
 
