@@ -3,10 +3,10 @@
 
 # Clock arrivals, in ps, at the register nearest the mean arrival of the clock's registers
 # Measured at this corner with the extracted parasitics and the derates below, early and late.
-set early(clk) 225.0
-set late(clk) 257.3
-set early(pclk) 91.3
-set late(pclk) 104.2
+set early(clk) 226.0
+set late(clk) 258.4
+set early(pclk) 68.8
+set late(pclk) 79.1
 
 # Clocks
 create_clock -name clk -period 904.2 [get_ports clk]

@@ -3,10 +3,10 @@
 
 # Clock arrivals, in ps, at the register nearest the mean arrival of the clock's registers
 # Measured at this corner with the extracted parasitics and the derates below, early and late.
-set early(clk) 379.1
-set late(clk) 435.5
-set early(pclk) 156.1
-set late(pclk) 179.4
+set early(clk) 380.2
+set late(clk) 436.2
+set early(pclk) 117.0
+set late(pclk) 136.2
 
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
