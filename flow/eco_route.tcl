@@ -1,9 +1,10 @@
 # Timing ECO: route and timing of the edit
 
 # Read the libraries and the edited design
-# The edit is read as the database that the edit session wrote. Read back from DEF, every net's wiring was
-# joined into new paths whose wire ends had lost their extensions, which left thousands of minimum-area and
-# spacing faults on the unchanged nets.
+# The edit is read as the database that the edit session wrote. In run build_03, whose route session read the
+# edit back from DEF and wrote its result after extraction, every net's wiring was joined into new paths whose
+# wire ends had lost their extensions, which left thousands of minimum-area and spacing faults on the
+# unchanged nets. Run build_05 showed extraction alone to do that (see the write below).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set results $::env(RESULTS_DIR)
@@ -294,6 +295,13 @@ check_placement
 puts "eco: placement check passed"
 report_memory filled
 
+# Write the result before extraction, as the flow's final report does. Extraction orders each net's wiring
+# into connected paths and drops the patch rectangles at wire ends in the database itself. Run build_05's
+# result, written after extraction, broke the M2 enclosure of V1 34,462 times in the windows that sign-off's
+# drc read. The checks below read the extraction; the result takes its final name only once they pass.
+set unchecked $results/6_1_fill_unchecked.odb
+write_db $unchecked
+
 # Extract the result with the flow's rules, and time it at each corner as the edit session did
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -357,6 +365,7 @@ if {[llength $arrival_misses]} {
 puts "eco: clock arrival check passed: no sink moved by more than $::env(ECO_ARRIVAL_TOLERANCE_PS) ps at\
   either corner"
 
-# Write the result as the fill stage of this variant, for the flow's final report and GDS
-write_db $results/6_1_fill.odb
+# Give the result, written before extraction, the name of this variant's fill stage, for the flow's final
+# report and GDS
+file rename -force $unchecked $results/6_1_fill.odb
 report_memory written
