@@ -56,6 +56,32 @@ module power_replay_tb;
   always @(posedge clk)
     clk_edges++;
 
+  // job_ready first rises once the core has taken its first configuration copy, after the handshake's
+  // acknowledge has been low for 63 cycles. Until the pclk side's reset has reached it, the acknowledge holds
+  // its power-up value, which the RTL run takes as 0 and the netlist's cell models as 1 (a flop whose output
+  // inverter gives the net), so the first copy can come one pclk period later in the netlist. job_ready is
+  // therefore judged from the first cycle at which it is 1 in both runs, and the netlist's first rise must
+  // come within two pclk periods (30 clk cycles at most) of the recording's.
+  bit  job_ready_started = 1'b0;
+  int  job_ready_rise_recorded = -1;
+  int  job_ready_rise_netlist = -1;
+  int  job_ready_rise_limit = 30;
+  bit  job_ready_late = 1'b0;
+
+  always @(negedge clk) begin
+    if (clk_edges >= 3) begin
+      if (known[1] && job_ready_recorded && job_ready_rise_recorded < 0)
+        job_ready_rise_recorded = clk_edges;
+      if (job_ready === 1'b1 && job_ready_rise_netlist < 0)
+        job_ready_rise_netlist = clk_edges;
+      if (job_ready_rise_recorded >= 0 && job_ready_rise_netlist >= 0 && !job_ready_started) begin
+        job_ready_started = 1'b1;
+        $display("replay: job_ready first rises at clk edge %0d in the recording and %0d in the netlist",
+                 job_ready_rise_recorded, job_ready_rise_netlist);
+      end
+    end
+  end
+
   // Compare the core outputs at each falling clk edge
   always @(negedge clk) begin
     if (clk_edges >= 3) begin
@@ -63,9 +89,20 @@ module power_replay_tb;
         compared++;
         if (tone_ready !== tone_ready_recorded) mismatches++;
       end
-      if (known[1]) begin
+      if (known[1] && job_ready_started) begin
         compared++;
         if (job_ready !== job_ready_recorded) mismatches++;
+      end
+      if ((job_ready_rise_recorded >= 0 && job_ready_rise_netlist < 0
+           && clk_edges - job_ready_rise_recorded > job_ready_rise_limit)
+          || (job_ready_rise_netlist >= 0 && job_ready_rise_recorded < 0
+              && clk_edges - job_ready_rise_netlist > job_ready_rise_limit)) begin
+        if (!job_ready_late) begin
+          $display("replay: job_ready first rose more than %0d clk cycles apart in the recording and the netlist",
+                   job_ready_rise_limit);
+          job_ready_late = 1'b1;
+          mismatches++;
+        end
       end
       if (known[2]) begin
         compared++;
@@ -149,6 +186,10 @@ module power_replay_tb;
 
     // Report
     #1;
+    if (!job_ready_started) begin
+      $display("replay: job_ready never rose in both the recording and the netlist, so it was not compared");
+      mismatches++;
+    end
     $display("replay: %0d changes applied, %0d outputs compared, %0d mismatches", changes, compared, mismatches);
     $display("FIGURE replay_mismatches %0d", mismatches);
     if (changes > 0 && compared > 0 && mismatches == 0)
