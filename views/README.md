@@ -1,10 +1,12 @@
 # Hand-off views
 
 The text views of the routed block, as `make handoff` writes them to `build/handoff/` and copies
-them here. The files here are still release 1.0's, written from the final database of the ECO stage
-in run release_01 and unchanged in its release run, run release_02. Release 2.0 has a new layout,
-so they are renewed from its signed-off layout; until then sign-off's `rebuilt` check fails on
-them. Release 1.1's views are in `views/sram_gating/` at its release commit `e344f13`.
+them here. The files here are release 2.0's, written from the final database of the timing ECO
+stage of run build_05 (the layout of the RTL with the core reset mend). The LEF abstract is equal
+to release 1.0's, since the die, pins and obstructions did not change; the Liberty models and the
+stand-alone constraints are renewed. Release 2.0 is not signed off: see the README's release 2.0
+status. Release 1.0's views are in `views/` at its release commit `7c73319`, and release 1.1's in
+`views/sram_gating/` at `e344f13`.
 
 | File | View | Written by |
 |---|---|---|
