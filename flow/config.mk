@@ -124,6 +124,10 @@ export ECO_HOLD_MARGIN = 10
 export ECO_SLEW_MARGIN = 5
 # A clock sink may move 2 ps, a fifth of the hold margin, which covers coupling to rerouted neighbours
 export ECO_ARRIVAL_TOLERANCE_PS = 2
+# A register clock pin whose slew at either corner exceeds the specification's clock slew limit at TT gets a
+# buffer of its own nearer to it (flow/eco.tcl)
+export ECO_CLOCK_SLEW_PS = 60
+export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # Detailed routing of the changed nets stops after this many passes, and starts only with this much memory
 # available, in GB (release 1.1's route of 56 nets peaked at 17.4 GB on 8 threads)
 export ECO_ROUTE_END_ITERATION = 10

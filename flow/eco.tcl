@@ -329,6 +329,91 @@ foreach corner $::env(CORNERS) {
   }
 }
 
+# Split each clock net whose register clock pins have a slew over ECO_CLOCK_SLEW_PS at any corner: a new
+# buffer, half way between the net's driver and those pins, drives them. The specification's clock slew
+# limit holds at TT, and the slow corner's slew is the larger. On run build_05's layout a leaf buffer 60 um
+# from its flops gave them 62.9 ps at TT, of which 46 ps came from the wire; a stronger driver took off 3 ps.
+# These are the only clock nets that the ECO changes: their sinks' arrivals are reported and left out of the
+# arrival checks. The split comes after the Vt passes, since report_check_types stopped with 'invalid
+# command name "sws"' after insert_buffer, and the repair below then always runs, with the split's new
+# arrivals.
+set clock_split_nets {}
+set clock_split_sinks {}
+set over [dict create]
+dict for {name entry} [clock_sinks] {
+  lassign $entry kind pin
+  if {$kind ne "register"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew > $::env(ECO_CLOCK_SLEW_PS)} {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend over [[$iterm getNet] getName] [list $iterm $slew]
+  }
+}
+set split_index 0
+dict for {net_name entries} $over {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco: clock slew split failed: net $net_name has no driving cell pin"
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  set loads {}
+  foreach entry $entries {
+    lassign $entry iterm slew
+    lassign [$iterm getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend loads [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+    puts [format "eco: clock slew %.1f ps at %s/%s on net %s" $slew [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $net_name]
+  }
+  set count [llength $entries]
+  set micron [[$block getTech] getDbUnitsPerMicron]
+  set x [expr {($driver_x + $sum_x / double($count)) / 2.0 / $micron}]
+  set y [expr {($driver_y + $sum_y / double($count)) / 2.0 / $micron}]
+  set buffer_name eco_clock_split_$split_index
+  set new_net_name eco_clock_split_net_$split_index
+  incr split_index
+  log_cmd insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $loads -location [list $x $y] \
+    -buffer_name $buffer_name -net_name $new_net_name
+  # insert_buffer may append a number to the names given; the new buffer is the pins' new driver
+  set new_net [[lindex $entries 0 0] getNet]
+  set new_driver [$new_net getFirstOutput]
+  if {$new_net eq "NULL" || $new_net eq $net || $new_driver eq "NULL"
+      || [dict exists $cells_before [[$new_driver getInst] getName]]
+      || [[[$new_driver getInst] getMaster] getName] ne $::env(ECO_CLOCK_BUFFER)} {
+    error "eco: clock slew split failed: insert_buffer gave the pins of net $net_name no new buffer"
+  }
+  set buffer_name [[$new_driver getInst] getName]
+  set new_net_name [$new_net getName]
+  lappend clock_split_nets $net_name $new_net_name
+  # Name the pins as the timing session does, without the database's escapes, as the arrival files do
+  foreach iterm [concat [$net getITerms] [$new_net getITerms]] {
+    lappend clock_split_sinks [string map {\\ ""} [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+  }
+  puts [format "eco: clock slew split of net %s: %s at (%.2f, %.2f) um drives %d register clock pins on net %s" \
+    $net_name $buffer_name $x $y $count $new_net_name]
+}
+set clock_split_sinks [lsort -unique $clock_split_sinks]
+set handle [open $results/eco_clock_split_sinks.txt w]
+foreach name $clock_split_sinks {
+  puts $handle $name
+}
+close $handle
+puts "eco: clock slew split of [expr {[llength $clock_split_nets] / 2}] nets, [llength $clock_split_sinks]\
+  clock pins on them: [lrange $clock_split_sinks 0 9]"
+if {[llength $clock_split_nets]} {
+  read_base_extraction
+  lassign [clock_network $block [clock_sinks]] clock_nets clock_cells
+  puts "eco: clock network after the split: [dict size $clock_nets] nets and [dict size $clock_cells] cells"
+  report_eco split
+  set unmet 1
+}
+
 # Repair what the swaps left by new buffers and resizing, with the clock nets and the tree's cells held.
 # The sinks are free for the slew and load repair, which stopped with RSZ-3006 when a net to split fed
 # scan enables of held flops (run build_03), and a resize of a sink that it makes is undone below. They are
@@ -469,6 +554,9 @@ check_placement
 # Check that clock cells and sinks keep their footprints and clock nets their pins
 set clock_changes {}
 foreach name [dict keys $clock_cells] {
+  if {![dict exists $cells_before $name] && [string match eco_clock_split_* $name]} {
+    continue
+  }
   set master [[[$block findInst $name] getMaster] getName]
   if {[footprint $master] ne [footprint [lindex [dict get $cells_before $name] 0]]} {
     lappend clock_changes "$name now $master"
@@ -488,7 +576,8 @@ foreach name [dict keys $clock_nets_after] {
 if {[llength $clock_changes]} {
   error "eco: clock network check failed: [llength $clock_changes] changes: [lrange $clock_changes 0 9]"
 }
-puts "eco: clock network check passed: no clock cell changed its footprint, no clock net gained or lost a pin"
+puts "eco: clock network check passed: no clock cell changed its footprint, no clock net gained or lost a pin\
+  after the clock slew split"
 
 # Find the nets whose pins changed shape or place, and the new and resized cells
 set pins_after [net_pins $block]
@@ -516,7 +605,9 @@ set new_cells [lmap inst [$block getInsts] {
   expr {[dict exists $cells_before [$inst getName]] ? [continue] : [$inst getName]}
 }]
 puts "eco: [llength $new_cells] cells added, [llength $resized] resized, [llength $changed] nets changed"
-set clock_changed [lmap name $changed {expr {[dict exists $clock_nets $name] ? $name : [continue]}}]
+set clock_changed [lmap name $changed {
+  expr {[dict exists $clock_nets $name] && $name ni $clock_split_nets ? $name : [continue]}
+}]
 if {[llength $clock_changed]} {
   error "eco: clock network check failed, [llength $clock_changed] clock nets would be routed again:\
     [lrange $clock_changed 0 9]"
@@ -541,7 +632,15 @@ set arrival_misses {}
 foreach corner $::env(CORNERS) {
   set arrivals [write_clock_arrivals $corner $results/eco_arrivals_edited_$corner.csv \
     $results/eco_srams_edited_$corner.csv]
-  foreach miss [moved_sinks [dict get $arrivals_before $corner] $arrivals $::env(ECO_ARRIVAL_TOLERANCE_PS)] {
+  set before_kept [dict get $arrivals_before $corner]
+  foreach name $clock_split_sinks {
+    if {[dict exists $before_kept $name] && [dict exists $arrivals $name]} {
+      puts [format "eco: split clock pin %s at %s: late arrival %.1f ps, was %.1f ps" $name $corner         [lindex [dict get $arrivals $name] 1] [lindex [dict get $before_kept $name] 1]]
+    }
+    dict unset before_kept $name
+    dict unset arrivals $name
+  }
+  foreach miss [moved_sinks $before_kept $arrivals $::env(ECO_ARRIVAL_TOLERANCE_PS)] {
     lappend arrival_misses "$corner $miss"
   }
 }
@@ -549,7 +648,8 @@ if {[llength $arrival_misses]} {
   error "eco: clock arrival check failed, [llength $arrival_misses] sink arrivals moved by more than\
     $::env(ECO_ARRIVAL_TOLERANCE_PS) ps: [lrange $arrival_misses 0 9]"
 }
-puts "eco: clock arrival check passed before routing: no sink moved by more than $::env(ECO_ARRIVAL_TOLERANCE_PS) ps"
+puts "eco: clock arrival check passed before routing: no sink moved by more than $::env(ECO_ARRIVAL_TOLERANCE_PS) ps,\
+  outside the [llength $clock_split_sinks] clock pins of the split nets"
 report_eco edited
 
 if {[env_var_equals ECO_CHECK_ONLY 1]} {

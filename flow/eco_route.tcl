@@ -26,6 +26,8 @@ proc read_names {file} {
   return [lsearch -all -inline -not -exact $names ""]
 }
 set changed [read_names $results/5_4_eco_changed.txt]
+# The clock pins of the nets that the edit split for clock slew, whose arrivals moved by design
+set split_sinks [read_names $results/eco_clock_split_sinks.txt]
 set changed_cells [read_names $results/5_4_eco_cells.txt]
 
 # Report the peak memory of the session so far
@@ -354,6 +356,14 @@ foreach corner $::env(CORNERS) {
   set arrivals [write_clock_arrivals $corner $results/eco_arrivals_after_$corner.csv \
     $results/eco_srams_after_$corner.csv]
   set before [read_clock_arrivals $results/eco_arrivals_before_$corner.csv]
+  foreach name $split_sinks {
+    if {[dict exists $before $name] && [dict exists $arrivals $name]} {
+      puts [format "eco: split clock pin %s at %s: late arrival %.1f ps, was %.1f ps" $name $corner \
+        [lindex [dict get $arrivals $name] 1] [lindex [dict get $before $name] 1]]
+    }
+    dict unset before $name
+    dict unset arrivals $name
+  }
   foreach miss [moved_sinks $before $arrivals $::env(ECO_ARRIVAL_TOLERANCE_PS)] {
     lappend arrival_misses "$corner $miss"
   }
