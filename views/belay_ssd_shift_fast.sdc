@@ -3,8 +3,8 @@
 
 # Clock arrivals, in ps, at the register nearest the mean arrival of the clock's registers
 # Measured at this corner with the extracted parasitics and the derates below, early and late.
-set early(clk) 226.0
-set late(clk) 258.4
+set early(clk) 226.5
+set late(clk) 257.9
 set early(pclk) 68.8
 set late(pclk) 79.1
 

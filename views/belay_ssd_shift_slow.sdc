@@ -3,8 +3,8 @@
 
 # Clock arrivals, in ps, at the register nearest the mean arrival of the clock's registers
 # Measured at this corner with the extracted parasitics and the derates below, early and late.
-set early(clk) 380.2
-set late(clk) 436.2
+set early(clk) 380.0
+set late(clk) 436.4
 set early(pclk) 117.0
 set late(pclk) 136.2
 
