@@ -46,7 +46,13 @@ Detailed routing                   Pinned at 12 threads, started only with the m
 Timing ECO stage                   Vt swaps and net repairs with no existing cell moved, the
                                    changed nets routed around held wiring, timed again at SS and
                                    FF with every clock sink compared (``flow/eco.tcl``,
-                                   ``flow/eco_route.tcl``)
+                                   ``flow/eco_route.tcl``). A clock net with a register clock
+                                   pin over 60 ps is split by a buffer half way to those pins
+                                   (run build_06); the result is written before extraction, which
+                                   drops the patch rectangles at wire ends (run build_05)
+Power check                        The port replay judges ``job_ready`` from its first rise in
+                                   both the RTL run and the netlist, which may differ by a
+                                   ``pclk`` period with the acknowledge's power-up value
 Sign-off configuration             ``signoff/belay_ssd.toml`` judges release 2.0: IR drop with each
                                    SRAM at its own power plus 3 mW, full load at most 79.6 mW
 =================================  ============================================================
@@ -54,23 +60,22 @@ Sign-off configuration             ``signoff/belay_ssd.toml`` judges release 2.0
 Status
 ------
 
-Release 2.0 has no release commit and is not signed off. Its first ``make signoff``, run
-build_03, routed within 39.88 GB with no swap file and, judged without the timing ECO, passed 27
-checks (setup +20.1 ps, hold +8.2 ps at FF, IR 1.62%, full load 77.70 mW) and every own check,
-failing ``electrical`` (39 scan-enable pins over the slew limit) and ``rebuilt``.
+Release 2.0 has no release commit and no release run. Its layout of the current RTL is signed off
+on ``main``: run build_06 (``7ec1bdd``) gave SIGNOFF PASS with 30 checks passing (setup +8.5 ps at
+SS, hold +10.1 ps at FF, clock slew 51.0 ps at TT, IR 1.53%) and every own check passing (idle
+7.20 mW, full load 79.41 mW in total). Its stages up to global route come from run build_04, its
+detailed route from run build_05 and its timing ECO, views and sign-off from run build_06, each
+with the flow's own commands.
 
 Known limitations so far:
 
-- The timing ECO stage's route session read the edit as DEF, which lost the wire-end
-  extensions of every net, so its result failed ``routing``, ``drc`` and ``lvs`` (run build_03).
-  It now reads the edit as a database, and on the layout of run build_05 it crashed in the
-  router's write of access points. It now removes the stored access points first, which passed
-  the session's own checks in a trial, but no complete ECO result of the mended RTL exists.
-- No views of release 2.0 are committed, and the integration notes give releases 1.0 and 1.1.
 - The detailed-route peak misses its 40 GB target: 41.05 GB resident in run build_05, with no
   swap file (39.88 GB in run build_03).
+- The integration notes give releases 1.0 and 1.1.
 - The ``pclk`` period must not exceed 28 ``clk`` periods (25 ns), or a core reset can leave the
   core on a stale configuration copy. Only the 10 ns ``pclk`` of the testbench was simulated.
+- The clock pins of four tone bank clock gates read 68 to 100 ps at TT; sign-off's clock slew
+  limit counts register clock pins only.
 
 Release 1.1
 ===========

@@ -85,14 +85,92 @@ threads) passed every check of the session::
 The same commands went into ``flow/eco_route.tcl`` after the trial. The trial's result had no
 final report, GDS, views or sign-off within the working session.
 
+ECO result with the access points removed, and its sign-off
+===========================================================
+
+In the next working session the clone was made again at ``1ed5628`` (which holds
+``flow/eco_route.tcl`` with the access points removed) over the same build folder, and the stage ran
+as ``make signoff`` runs it: ``make -f flow/flow.mk eco NUM_CORES=12`` (34 minutes), the layout
+picture, ``make handoff`` with the views copied into the clone, and ``signoff run
+signoff/belay_ssd.toml -D variant=eco -j 8 --record`` beside the own checks. The edit and the route
+session gave the trial's figures to the digit (73 nets routed to 0 violations; setup +15.1 ps at SS,
+hold +10.2 ps at FF). The views came out with the LEF abstract equal to release 1.0's and the Liberty
+models and constraints renewed, and were committed as ``8d4064c``, on which sign-off ran.
+
+Sign-off passed ``lock``, ``rebuilt``, ``size``, ``structure``, ``bench``, ``design``,
+``placement``, ``grid``, ``equiv``, ``coverage``, ``mutants``, ``crossings``, ``rtl``,
+``macros``, ``gatesim``, ``parasitics``, ``electrical``, ``slack``, ``power``, ``corners``,
+``constrained``, ``exceptions``, ``sdc`` and ``ir``, and failed three checks::
+
+   FAIL  lvs          6 of 7 items passed, 706 s
+           fail gds/wires: 19 wires, vias or pins of the database are missing from the GDS: on M2 at 108.876 6.525 um, ...
+   FAIL  drc          2 of 9 items passed, 2050 s
+           fail rule/V1.M2.EN.2: 34462 of 'enclosure of V1 by M2 on one side : 5nm' ...
+           fail rule/M3.S.6: 1619 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+           (and M2.S.6 188, V1.S.3 10, M4.S.2 2, M2.S.2 1, with gds/wires as above)
+   FAIL  clocks       14 of 16 items passed, 3300 s
+           fail slew/func/TT: 62.917 ps (at most 60), u_tone_ingest.magnitude[27]$_DFF_P_/CLK; 5 of 19252 pins over
+
+It was stopped in its ``routing`` check after 67 minutes, once these had failed, so it wrote no
+report and no record. Of the own checks, ``floorplan-check``, ``check-xprop``, ``check-gating``
+(98.98% of flops gated), ``check-vt`` (13.60% SLVT), ``check-scan`` and ``isolation`` passed, and
+``check-power`` failed: its port replay into the netlist found 11 mismatches in each workload.
+
+Three causes were found, each by reading the result:
+
+- **drc and lvs.** ``signoff run -D variant=base --only drc,lvs`` on the base layout passed both
+  (113 of 561 windows, as for the ECO result), so the ECO stage made the faults. The ECO result's
+  DEF was 95.6 MB against the base's 174.0 MB, and its nets had lost the patch rectangles at their
+  wire ends. The route session wrote its database after ``extract_parasitics``, and extraction
+  orders each net's wiring into connected paths in the database itself: on the base database, net
+  ``_000000_`` had 6 patch rectangles before ``extract_parasitics`` and none after. The flow's final
+  report writes its database before it extracts. The route session now does the same, and gives
+  the result its final name only once its checks pass (``64ffd4d``).
+- **check-power.** The replay drives the RTL run's port activity into the netlist and compares the
+  core outputs. ``job_ready`` first rose one ``pclk`` period later in the netlist. Until the
+  ``pclk`` side's reset reaches it, the handshake's acknowledge keeps its power-up value: 0 in the
+  RTL run, and 1 in the netlist's cell models, where the flop's output inverter gives the net. The
+  core's 63-cycle wait then began at 30 ns instead of 13 ns. This is no fault of the netlist: the
+  RTL leaves the power-up value open, and the core waits for the acknowledge whatever it is. The
+  replay now judges ``job_ready`` from the first cycle at which it is 1 in both runs, and fails if
+  the two first rises lie more than 30 ``clk`` cycles apart or if it never rises (``607119b``). A
+  build of the new replay on this netlist passed the idle and one-antenna recordings (first rises
+  at ``clk`` edges 146 and 157, 0 mismatches), and failed a recording whose first ``job_ready``
+  rise was moved 36 ns earlier (the 30-cycle limit) and one with a result word changed (a
+  mismatch at 252.3 ns).
+- **clocks.** The five pins over the limit, and a sixth at 57.3 ps, are flops of
+  ``u_tone_ingest.magnitude`` on the leaf net of one clone of a tone ingest clock gate. Its
+  ``BUFx12`` driver stands at (111, 77) um and the flops at (87 to 88, 98 to 115) um, with 14.6 fF
+  of wire. On sign-off's TT parasitics the slew is 16.9 ps at the buffer's output and 62.9 ps at the
+  far flop; with the buffer replaced by a ``BUFx24`` (OpenSTA's ``replace_cell`` on the same
+  parasitics) it is 59.6 ps, and with six other buffers 59.9 to 64.9 ps. The wire, not the
+  driver, sets the slew. Run build_06 splits such nets in the ECO stage.
+
+Second ECO result and its sign-off
+==================================
+
+With ``64ffd4d`` and ``607119b`` the stage ran again in the same clone at ``3a28745``, again as
+``make signoff`` runs it (``make eco`` 29 minutes, handoff 8, sign-off 56). The route session gave
+the same figures as before, and its database now keeps the patch rectangles (final DEF 174.1 MB).
+The views came out equal to those of ``8d4064c``, so none were committed. Sign-off (``--record``)
+gave::
+
+   SIGNOFF FAIL belay_ssd (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, levels, record
+   FAIL  clocks       14 of 16 items passed, 3040 s
+           fail slew/func/TT: 62.917 ps (at most 60), u_tone_ingest.magnitude[27]$_DFF_P_/CLK; 5 of 19252 pins over
+
+``routing`` (0 router violations), ``drc`` (0 violations in the windows read) and ``lvs`` passed.
+Its figures: setup +8.7 ps in ``func`` at SS (+131.1 at TT, +198.2 at FF; ``shift`` +1,476.5 at
+SS), hold +30.4, +20.7 and +10.3 ps at SS, TT and FF, clock skew 75.5 ps, static IR drop 1.53%
+(10.74 mV), 146,837 placed cells, 134,822 synthesized, cell area 21,617.5 um2. Every own check
+passed, ``check-power`` with 7.20 mW idle and 79.41 mW at full load in total. This is the first
+result of the mended RTL with every check but ``clocks`` passing.
+
 What was not done
 =================
 
-- No complete ECO result, views or sign-off of the mended RTL exist. Whether reading the edit as
-  a database keeps the wire ends that run build_03's ECO result lost is for sign-off's
-  ``routing``, ``drc`` and ``lvs`` to show, and they were not run. The base layout misses the
-  hold margin at FF that the stage repairs (+2.0 ps in the flow's view against its 10 ps) and
-  was not judged by sign-off.
-- ``make eco`` with the committed route session has not run end to end.
+- The clock slew at TT misses the limit at five flops; run build_06 splits their clock net.
+- The first ECO result's sign-off was stopped before its ``routing``, ``timing`` and ``activity``
+  checks and wrote no record. The base layout was judged only by ``drc`` and ``lvs``.
 - The run's databases stay in its build folder outside the checkout, which a later session may
   not find.

@@ -62,6 +62,9 @@ build_04_          0d38200      clock tree      -12.9     not read  +15.0      n
 build_04_          0d38200      global route    not read  not read  +15.0      0         not run  not read
 build_04_          0d38200      detailed route  not read  not read  not read   0         stopped  not read
 build_05_          3f8d2e3      detailed route  +15.1     0         +2.0       0         0        not read
+build_05_          ECO 8d4064c  sign-off, ECO   not read  not read  not read   0         fail     not read
+build_05_          ECO 3a28745  sign-off, ECO   +8.7      0         +10.3      0         0        21,618
+build_06_          ECO 7ec1bdd  sign-off, ECO   +8.5      0         +10.1      0         0        21,618
 =================  ===========  ==============  ========  ========  =========  ========  =======  ==========
 
 .. _place_01: place_01.rst
@@ -73,6 +76,7 @@ build_05_          3f8d2e3      detailed route  +15.1     0         +2.0       0
 .. _build_03: build_03.rst
 .. _build_04: build_04.rst
 .. _build_05: build_05.rst
+.. _build_06: build_06.rst
 .. _signoff_01: signoff_01.rst
 .. _signoff_02: signoff_02.rst
 
@@ -91,7 +95,10 @@ gives the hold repair's last figure; the setup slack of that stage was not read.
 route was stopped in the second optimization pass, with 2,929 violations left by the first.
 Run build_05 routed run build_04's global-route database, whose netlist equals the synthesis of
 ``3f8d2e3``. Its detailed-route row gives the timing ECO stage's reading of the extraction, setup
-at SS and hold at FF; the ECO stage's route session then crashed.
+at SS and hold at FF. Its first ECO row (``8d4064c``) is the sign-off of the ECO result written after
+extraction, stopped once ``drc`` and ``lvs`` had failed; its second (``3a28745``) the result written
+before extraction, SIGNOFF FAIL on ``clocks`` alone. Run build_06 is the ECO stage with the clock slew
+split on run build_05's routed database.
 Run bench_01_ records the bench, mutants and coverage, run bench_02_ the tests added for the
 survivors of the mutants run on the RTL of ``22fe069``, and run bench_03_ the core reset tests
 that failed before the mend of ``0d38200``.

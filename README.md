@@ -22,7 +22,7 @@ limitations in [doc/release_notes.rst](doc/release_notes.rst), and the review of
 |---|---|---|
 | 1.0 | `7c73319` | Released and signed off (run release_02, `--release`, SIGNOFF PASS). The first full build. |
 | 1.1 | `e344f13` | Released and signed off (run release_04, `--release`, SIGNOFF PASS). SRAM clock gating as a functional ECO on release 1.0's layout. |
-| 2.0 | not released | In development on `main`: release 1.1's function in `rtl/` with a core reset alone made safe, a new layout from synthesis, on a flow that routes within the machine's memory. |
+| 2.0 | not released | Signed off on `main` (run [build_06](runs/build_06.rst) at `7ec1bdd`, SIGNOFF PASS), with the detailed-route peak over its 40 GB target. No release run (`--release`) and no release commit yet. Release 1.1's function in `rtl/` with a core reset alone made safe, a new layout from synthesis. |
 
 Releases 1.0 and 1.1 share a fault of a core reset alone, mended in `rtl/` for release 2.0 (run
 [bench_03](runs/bench_03.rst)): after two core resets close together, or one during an apply
@@ -39,73 +39,73 @@ and they take about five hours. Their views stay at their commits (`views/` of `
 
 ## Release 2.0 status
 
-Release 2.0 is not signed off, and no layout of its current RTL has been signed off.
+Release 2.0 is signed off on `main` and not released. `make signoff`'s steps after the flow, run
+on the layout of the current RTL at commit `7ec1bdd` (run [build_06](runs/build_06.rst)), gave
+**SIGNOFF PASS** with 30 checks passing and every own check passing. Its figures are in the table
+below. No release run (`signoff run --release` from an empty build folder) has been made.
 
-The RTL now mends a core reset alone (`0d38200`): the core requests its configuration copy only
+The RTL mends a core reset alone (`0d38200`): the core requests its configuration copy only
 once the handshake's acknowledge has been low for 63 `clk` cycles, which holds while the `pclk`
 period is at most 28 `clk` periods (25 ns), it takes the status snapshot only when its request
 rises, and `result_valid` is 0 from the first cycle of a core reset. The `core_reset` bench run
-sweeps these cases; its new checks fail on the RTL before the mend and pass after it, and the
-function sign-off (`lock`, `design`, `bench`, `mutants`, `coverage`) passes (run bench_03).
+sweeps these cases; its new checks fail on the RTL before the mend and pass after it (run
+bench_03), and the signed-off run passes `bench`, `gatesim`, `mutants` and `coverage` on it.
 
-The layout of this RTL was built by run [build_04](runs/build_04.rst) (commit `0d38200`, empty
-build folder, 12 threads) up to global route, with 0 overflow. Run [build_05](runs/build_05.rst)
-(commit `3f8d2e3`, whose synthesis gives the same netlist byte for byte) routed that database to
-0 violations in 276 minutes on 12 threads, with a resident peak of 41.05 GB and no swap file,
-which misses the 40 GB target by 1.05 GB. The extraction of the routed layout reads setup +15.1
-ps at SS and hold +2.0 ps at FF in the flow's view. The timing ECO stage's edit passed its checks
-(39 Vt swaps, 36 added cells, 73 changed nets), but its route session, which now reads the edit as a
-database, crashed in the router's write of pin access points after routing the changed nets to
-0 violations. A trial of the route session that first removes the stored access points passed
-all of the session's checks (hold +10.2 ps at FF, no clock sink moved by more than 2 ps), and
-`flow/eco_route.tcl` now does so, but `make eco` has not run end to end with it. There is no
-complete ECO result, no views and no sign-off of the mended RTL.
+How the signed-off layout was made:
 
-The last sign-off figures of release 2.0 are from run [build_03](runs/build_03.rst) (commit
-`7380972`, the RTL before the mend), in the table below. Its `make signoff` built the layout in
-149 minutes with detailed routing at 0 violations and a peak of 39.88 GB with no swap file.
-Judged without the timing ECO it gave SIGNOFF FAIL with 27 checks passing and every own check
-passing. It failed `electrical` (39 scan-enable pins up to 0.347 ns against 0.32) and `rebuilt`
-(`views/` still holds release 1.0's views).
+- Run [build_04](runs/build_04.rst) built the layout of this RTL from an empty build folder
+  (`0d38200`, 12 threads) up to global route, with 0 overflow.
+- Run [build_05](runs/build_05.rst) (`3f8d2e3`, whose synthesis gives the same netlist byte for
+  byte) routed that database to 0 violations in 276 minutes on 12 threads, with a resident peak of
+  41.05 GB and no swap file. Its timing ECO result first failed `drc` and `lvs`, because the ECO's
+  route session wrote its database after extraction, which drops the patch rectangles at wire ends
+  (mended in `64ffd4d`). Written before extraction, the result failed only `clocks`: five flops
+  had a clock slew of up to 62.9 ps at TT against 60, from a leaf buffer 60 µm away.
+- Run [build_06](runs/build_06.rst) (`f9c5ca4`) splits each clock net with a register clock pin
+  over 60 ps at SS or FF by a buffer half way to those pins. On run build_05's routed database it
+  split two nets (eight flops), routed 76 nets to 0 violations, and the result passed sign-off:
+  clock slew 51.0 ps at TT, setup +8.5 ps at SS, hold +10.1 ps at FF.
+
+The flow's commands are those of `make signoff`, but the signed-off result was not built by one
+`make signoff` from an empty folder: the stages up to global route come from run build_04's
+folder, the detailed route from run build_05's, and the timing ECO, views and sign-off from run
+build_06's. A `make signoff` from an empty folder takes about six hours on this machine, most of
+it in detailed routing.
 
 Open:
 
-- The timing ECO stage damaged the wiring of run build_03's layout in the DEF round trip of its
-  route session, so that its result failed `routing`, `drc` and `lvs`. Reading the edit as a
-  database (`d8a9491`) avoids the round trip, but its route session crashed on run build_05's
-  layout in the router's write of access points (run build_05). The route session now removes the
-  stored access points first, which passed the session's checks in a trial; sign-off's `routing`,
-  `drc` and `lvs` have not read a result of it.
-- No layout of the mended RTL has been through the timing ECO or sign-off, no views of release
-  2.0 are committed, no release run has been made, and the integration notes give releases 1.0
-  and 1.1 only.
-- The detailed-route peak misses the 40 GB target: 41.05 GB resident in run build_05 (39.88 GB
-  in run build_03, on the RTL before the mend).
+- The detailed-route peak misses the 40 GB target: 41.05 GB resident in run build_05, with no
+  swap file (39.88 GB in run build_03, on the RTL before the mend). The router's memory follows the
+  die area that one batch of its workers covers, not its thread count (run route_memory_01), and
+  no attempt to lower it on this layout has been made.
+- No release run, and the integration notes give releases 1.0 and 1.1 only.
+- Not simulated: a `pclk` period other than 10 ns, `LANES` = 24, a torn STATUS read.
+- The clock pins of four tone bank clock gates read 68 to 100 ps at TT; sign-off's clock slew
+  limit counts register clock pins only (run build_06).
 
 ## Targets and measured results
 
 Release 1.1's figures come from its release run [release_04](runs/release_04.rst) (`--release`,
-SIGNOFF PASS). Release 2.0's come from `make signoff` of run [build_03](runs/build_03.rst) at
-commit `7380972`, on the layout without the timing ECO, which is not a sign-off of the release
-(SIGNOFF FAIL), and from the RTL before the core reset mend. Release 1.0's figures are in the
-release notes.
+SIGNOFF PASS). Release 2.0's come from run [build_06](runs/build_06.rst) at commit `7ec1bdd`
+(SIGNOFF PASS, not a release run) and its own checks, and the route peak from run
+[build_05](runs/build_05.rst). Release 1.0's figures are in the release notes.
 
-| Target (specification) | Release 1.1 | Release 2.0 (build_03, no ECO) | Where |
+| Target (specification) | Release 1.1 | Release 2.0 (build_06) | Where |
 |---|---|---|---|
-| Core clock 1105.92 MHz (904.2 ps), setup at SS with 5% OCV and 27 ps uncertainty | +21.5 ps in `func` at SS; `shift` +1,413.7 ps | +20.1 ps in `func` at SS; `shift` +1,296.1 ps | `signoff`, slack |
-| Hold at SS, TT and FF, 8 ps uncertainty | +27.3, +13.2 and +0.2 ps | +29.6, +20.4 and +8.2 ps | `signoff`, slack |
-| Slew at most 0.32 ns | 0 pins over (worst 0.295 ns) | **39 pins over** at SS (scan enables, worst 0.347 ns) | `signoff`, electrical |
-| Clock tree: clock slew at TT at most 60 ps, port registers within 45.2 ps of the mean | 35.1 ps; pass | 41.3 ps; `clocks` passes | `signoff`, clocks |
+| Core clock 1105.92 MHz (904.2 ps), setup at SS with 5% OCV and 27 ps uncertainty | +21.5 ps in `func` at SS; `shift` +1,413.7 ps | +8.5 ps in `func` at SS; `shift` +1,476.5 ps | `signoff`, slack |
+| Hold at SS, TT and FF, 8 ps uncertainty | +27.3, +13.2 and +0.2 ps | +30.4, +20.7 and +10.1 ps | `signoff`, slack |
+| Slew at most 0.32 ns | 0 pins over (worst 0.295 ns) | 0 pins over (worst 0.300 ns) | `signoff`, electrical |
+| Clock tree: clock slew at TT at most 60 ps, port registers within 45.2 ps of the mean | 35.1 ps; pass | 51.0 ps; `clocks` passes | `signoff`, clocks |
 | Routing on M2 to M7 | 0 violations; `routing`, `drc`, `lvs` pass | 0 violations; `routing`, `drc`, `lvs` pass | `signoff` |
-| Static IR drop at most 3% per rail (release 2.0: at most 2%, each SRAM at its own power plus 3 mW) | 1.20% | 1.62% (11.35 mV) | `signoff`, ir |
-| Detailed-route peak at most 40 GB with no swap (release 2.0) | 48.95 GB with 21.5 GB swap (release 1.0's route) | 39.88 GB, no swap file | flow log, run build_03 |
+| Static IR drop at most 3% per rail (release 2.0: at most 2%, each SRAM at its own power plus 3 mW) | 1.20% | 1.53% (10.74 mV) | `signoff`, ir |
+| Detailed-route peak at most 40 GB with no swap (release 2.0) | 48.95 GB with 21.5 GB swap (release 1.0's route) | **41.05 GB**, no swap file | flow log, run build_05 |
 | Full-load occasion within 6,400 cycles | 5,992 cycles | 5,992 cycles | bench, `gatesim` |
-| About 48,000 placed cells (plan, corrected in the specification) | 134,406 synthesized, 145,479 placed | 134,406 synthesized, 145,440 placed | `signoff`, size |
-| 53% utilization, 2:1 core, die at most 54,700 um2 | die 54,608 um2 | die 54,608 um2, 52.16% | `signoff`, goals |
-| Full scan, 16 chains; at least 90% of flops gated; SLVT at most 32% | pass | pass | own checks |
-| Idle total at most 10 mW; full load at most 79.6 mW (release 2.0) | idle 6.57 mW, full load 78.02 mW | idle 6.78 mW, full load 77.71 mW | `make check-power` |
+| About 48,000 placed cells (plan, corrected in the specification) | 134,406 synthesized, 145,479 placed | 134,822 synthesized, 146,839 placed | `signoff`, size |
+| 53% utilization, 2:1 core, die at most 54,700 um2 | die 54,608 um2 | die 54,608 um2, 52.52% | `signoff`, goals |
+| Full scan, 16 chains; at least 90% of flops gated; SLVT at most 32% | pass | pass (98.98% gated, 13.60% SLVT) | own checks |
+| Idle total at most 10 mW; full load at most 79.6 mW (release 2.0) | idle 6.57 mW, full load 78.02 mW | idle 7.20 mW, full load 79.41 mW | `make check-power` |
 | Bench, mutants, coverage; equivalence | pass | pass | `signoff` |
-| Hand-off views equal a fresh build | pass | **fail** (`views/` holds release 1.0's) | `signoff`, rebuilt |
+| Hand-off views equal a fresh build | pass | pass | `signoff`, rebuilt |
 
 ## Tools
 

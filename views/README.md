@@ -1,11 +1,11 @@
 # Hand-off views
 
 The text views of the routed block, as `make handoff` writes them to `build/handoff/` and copies
-them here. The files here are release 2.0's, written from the final database of the timing ECO
-stage of run build_05 (the layout of the RTL with the core reset mend). The LEF abstract is equal
-to release 1.0's, since the die, pins and obstructions did not change; the Liberty models and the
-stand-alone constraints are renewed. Release 2.0 is not signed off: see the README's release 2.0
-status. Release 1.0's views are in `views/` at its release commit `7c73319`, and release 1.1's in
+them here. The files here are release 2.0's, written from the final database of run build_06, the
+timing ECO stage with the clock slew split on run build_05's routed layout of the RTL with the core
+reset mend (commit `7ec1bdd`). The LEF abstract is equal to release 1.0's, since the die, pins and
+obstructions did not change; the Liberty models and the stand-alone constraints are renewed.
+Release 1.0's views are in `views/` at its release commit `7c73319`, and release 1.1's in
 `views/sram_gating/` at `e344f13`.
 
 | File | View | Written by |
