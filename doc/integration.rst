@@ -7,9 +7,10 @@ SRAM macros inside. It sits in the slot between the FFT engine to the west and t
 estimator to the east, and it carries the FFT engine's symbol bus between them. The ports and
 their behavior are specified in *Belay-SSD interface*, and this note gives what you must provide
 around the block and what you get with it. Figures come from run signoff_06 unless another run
-is named. Run signoff_06 judged the layout of run release_01 (its ECO variant), and the views in
-``views/`` come from it. The release run of Release 1.0, run release_02, rebuilt that layout from
-an empty build folder and gave the same figures and the same views.
+is named. Run signoff_06 judged the layout of run release_01 (its ECO variant), and release 1.0's
+views, in ``views/`` at its release commit ``7c73319``, come from it (section "Delivered views"
+says what ``views/`` on ``main`` holds). The release run of Release 1.0, run release_02, rebuilt
+that layout from an empty build folder and gave the same figures and the same views.
 
 The block is **signed off**: run signoff_06 gives SIGNOFF PASS, and so does the release run's
 sign-off with ``--release``. Section "What is signed off" says what that covers and what it does
@@ -275,10 +276,12 @@ hold slack of every port group within 0.1 ps of the committed ones, the path fro
 ``prdata`` included. The files keep the flow's ``SCAN_EN_FREE`` branches, which are inactive
 unless that variable is set.
 
-The views in ``views/`` were built from the ECO variant's final database of run release_01, and
-sign-off's ``rebuilt`` check in run signoff_06 holds them equal to the views that its own
-``make signoff`` wrote from that database. The release run release_02 wrote every view again from
-its own build of the layout, unchanged, and its ``rebuilt`` check passed too.
+Release 1.0's views, in ``views/`` at its release commit ``7c73319``, were built from the ECO
+variant's final database of run release_01, and sign-off's ``rebuilt`` check in run signoff_06
+holds them equal to the views that its own ``make signoff`` wrote from that database. The release
+run release_02 wrote every view again from its own build of the layout, unchanged, and its
+``rebuilt`` check passed too. ``views/`` on ``main`` holds release 2.0's views, from run build_06,
+whose Liberty models and stand-alone constraints differ from release 1.0's.
 
 The SRAMs have a typical view only, with a 10% derate applied. Timing figures on paths through
 them, in the Liberty models and in the sign-off reports alike, are therefore estimates.
@@ -320,7 +323,7 @@ are accessed, which takes the idle workload from 33.5 mW to 6.6 mW. The figures 
 come from run sram_gating_02 and its sign-off signoff_09 (SIGNOFF PASS), which judged the ECO's
 second route. Release 1.1's release run, run release_04 (``make signoff`` at ``e344f13`` from an
 empty build folder, its sign-off with ``--release``: SIGNOFF PASS), gave the same figures, and
-``make handoff`` in that run wrote the same views as ``views/sram_gating/``.
+``make handoff`` in that run wrote the same views as ``views/sram_gating/`` at that commit.
 
 What changes for you
 --------------------
@@ -364,6 +367,7 @@ What changes for you
   ``shift`` every SRAM clock therefore runs in every cycle, as in release 1.0, and the SRAMs'
   contents are not kept through a scan shift. The gates add no scan flop and no port.
 
-The views of release 1.1 are in ``views/sram_gating/`` (``make handoff`` with ``FLOW_VARIANT=sram_gating``,
-``HANDOFF_OUT=build/handoff_sram_gating`` and ``HANDOFF_VIEWS=views/sram_gating``), from the ECO's
-final database of run sram_gating_02, and release 1.0's views in ``views/`` stay as they are.
+The views of release 1.1 are in ``views/sram_gating/`` at its release commit ``e344f13``, from the
+ECO's final database of run sram_gating_02; ``make handoff`` with ``FLOW_VARIANT=sram_gating``,
+``HANDOFF_OUT=build/handoff_sram_gating`` and ``HANDOFF_VIEWS=views/sram_gating`` writes them there
+and runs only at that commit. Release 1.0's views are in ``views/`` at ``7c73319``.

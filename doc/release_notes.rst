@@ -93,6 +93,9 @@ throughput are those of release 1.0, and nothing of release 1.0's layout moved.
 Contents
 --------
 
+The items below are at ``e344f13``. ``eco/``, ``make eco-rtl``, ``make sram-gating``,
+``signoff/belay_ssd_sram_gating.toml`` and ``views/sram_gating/`` exist only there, not on ``main``.
+
 =================================  ============================================================
 Item                               Content
 =================================  ============================================================
@@ -166,11 +169,12 @@ hypothesis detector of the cell searcher, as one flat ASAP7 hard block at 1105.9
 folder at that commit and judged it with ``signoff run --release``: **SIGNOFF PASS**, 31 checks
 passing (``faults`` and ``record`` among them), with every own check passing and the pending list
 empty. The figures equal those of run release_01's sign-off signoff_06, whose record
-``runs/signoff.csv`` keeps. The commits after |release_commit| change only documents and run
-records.
+``runs/signoff.csv`` keeps.
 
 Contents
 --------
+
+The items below are at |release_commit|.
 
 =================================  ============================================================
 Item                               Content
@@ -189,14 +193,15 @@ Documents                          specification, interface, integration notes, 
 Run records                        ``runs/``, up to run release_01 at the release commit;
                                    the record of the release run, run release_02, is in the
                                    commits after it
-Hand-off views                     ``views/``: LEF, Liberty at SS and FF, stand-alone
-                                   constraints of both modes at SS and FF, from run release_01,
-                                   rebuilt unchanged by run release_02
+Hand-off views                     ``views/`` at |release_commit|: LEF, Liberty at SS and FF,
+                                   stand-alone constraints of both modes at SS and FF, from run
+                                   release_01, rebuilt unchanged by run release_02. ``views/``
+                                   on ``main`` holds release 2.0's
 =================================  ============================================================
 
-GDS, netlist and SPEF are not kept in the repository. ``make handoff`` writes them, with the text
-views, to ``build/handoff/`` from the final database, and *Belay-SSD integration notes*, section
-"Delivered views", describes every view.
+GDS, netlist and SPEF are not kept in the repository. ``make handoff`` at |release_commit| writes
+them, with the text views, to ``build/handoff/`` from release 1.0's final database, and
+*Belay-SSD integration notes*, section "Delivered views", describes every view.
 
 Measured results
 ----------------
