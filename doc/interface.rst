@@ -418,6 +418,19 @@ where N is the number of ``clk`` cycles between the last result words of two con
 occasions, the largest value over all occasions after the first. N must be at most 6,400.
 
 
+LTE candidate time
+==================
+
+The LTE testbench run times two runs of six LTE candidates. It queues each run back to back on
+both FULL slots once every earlier job has completed, keeps ``result_ready`` at 1, and counts the
+``clk`` cycles from the acceptance of the run's first job to the acceptance of its last SSS_DONE
+word. In the first run every candidate runs both stages; in the second, three run both stages and
+three stop after stage 1. The count must be at most 96 cycles for each candidate that runs both
+stages and 65 for each that stops after stage 1 (*Belay-SSD specification*, section "LTE SSS
+candidate"), plus 48 cycles for the start of the first candidate and the result words of the
+last. One extra pass in either stage adds 16 cycles to each candidate of the first run, 96 in all.
+
+
 SRAM clock gating
 =================
 

@@ -29,7 +29,12 @@ Core reset                         The core requests its configuration copy only
 Testbench                          The ``core_reset`` run sweeps two close resets, an apply cut
                                    at each cycle, an apply behind two resets and a reset under
                                    waiting result words; every APPLIED word must come more than
-                                   three ``pclk`` periods after its apply job
+                                   three ``pclk`` periods after its apply job. The ``lte`` run
+                                   times two runs of six LTE candidates queued back to back
+                                   against 96 cycles for each candidate that runs both stages, 65
+                                   for each that stops after stage 1, plus 48 (run bench_04); the
+                                   specification now gives the wait between the stages as 32
+                                   cycles, as measured, not 20 to 30
 Clock tree                         The nine SRAM gates are in the netlist from synthesis. The tree
                                    stage sizes each to ICGx4, places it beside its SRAM clock pin
                                    and clocks it by a buffer of its own two levels above the leaf
@@ -67,6 +72,10 @@ SS, hold +10.1 ps at FF, clock slew 51.0 ps at TT, IR 1.53%) and every own check
 detailed route from run build_05 and its timing ECO, views and sign-off from run build_06, each
 with the flow's own commands.
 
+Run build_06's sign-off ran the bench before the LTE timing test of run bench_04 was added. That
+test passes on the same RTL in the bench and in the function checks of ``make ci`` (run bench_04),
+but ``gatesim`` has not yet run it on the synthesized and final netlists.
+
 Known limitations so far:
 
 - The detailed-route peak misses its 40 GB target: 41.05 GB resident in run build_05, with no
@@ -76,6 +85,8 @@ Known limitations so far:
   core on a stale configuration copy. Only the 10 ns ``pclk`` of the testbench was simulated.
 - The clock pins of four tone bank clock gates read 68 to 100 ps at TT; sign-off's clock slew
   limit counts register clock pins only.
+- From random initial values the decision unit's RTL assertion "candidate pushed while a product
+  is running" can fire before the synchronized core reset has a known value (run bench_04).
 
 Release 1.1
 ===========

@@ -294,10 +294,17 @@ candidate ends there with no hits, and stage 2 is skipped.
 
 Stage 2 starts once m̂ is known. It correlates the odd REs (RE 2n'+1) with
 s~((n' + x) mod 31) × c1(n') × z1^(m̂)(n') for x = 0 to 30, with mask 1010 and 0010 in beat 15.
-The wait between the stages, some 20 to 30 cycles, lies outside the full-load budget.
+m̂ is known 32 cycles after the last beat of stage 1, and this wait between the stages lies
+outside the full-load budget.
 
 In both stages lane l of pass p tests m (or x) = p × LANES + l, and values above 30 give no
-result. The stage-2 threshold uses E = sum of E_odd[a] over the enabled antennas.
+result, so each stage runs ceil(31 / LANES) passes, two at 16 lanes. The stage-2 threshold uses
+E = sum of E_odd[a] over the enabled antennas.
+
+Candidates queued behind one another run back to back. At 16 lanes a candidate that runs both
+stages takes 2 × 16 + 32 + 2 × 16 = 96 cycles from its start to the start of the next. A
+candidate whose m̂ fails the threshold ends when that is decided, 32 cycles after its last stage-1
+beat, and the next starts one cycle later, so it takes 2 × 16 + 32 + 1 = 65 cycles.
 
 An LTE candidate reads REs 0 to 61 alone. REs 62 to 126 and the PBCH REs of an LTE occasion
 must still be sent, but their values change neither the result words nor the tone energy, which
@@ -429,7 +436,8 @@ candidate takes 23 passes, and the eight candidates alone take 8 × 23 × 32 = 5
 brings the total to about 6,600. The target therefore holds only from 16 lanes up. One bubble
 cycle per pass would cost 8 × 21 = 168 cycles per occasion, more than half of the margin.
 Ingest of the next occasion (703 beats) runs in parallel and does not wait for reads. The LTE
-candidates and the wait between their stages are not part of this budget.
+candidates and the wait between their stages are not part of this budget; section "LTE SSS
+candidate" gives their time.
 
 
 Clocking and resets

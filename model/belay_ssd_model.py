@@ -411,7 +411,7 @@ def status_word(errors, applies):
 
 # Job sequence
 
-BARRIERS = ("apb_write", "apb_read", "apb_reset", "drain", "core_reset")
+BARRIERS = ("apb_write", "apb_read", "apb_reset", "drain", "core_reset", "timed")
 
 
 def early_write_targets(entries):
@@ -443,7 +443,10 @@ def run(entries, occasions):
     strobe), ("apb_write_early", address, data, strobe), ("apb_write_timed", address, data,
     strobe), ("apb_read", address) or ("apb_read", REGISTER_STATUS, slots), ("apb_reset",),
     ("wait", cycles), ("drain", cycles), ("tone_stall", percent), ("reset_plan", plan, cycles,
-    parameter, slots, data) and ("core_reset", occasion_index). A job marked "filling" must be
+    parameter, slots, data), ("core_reset", occasion_index) and ("timed", count). A timed entry
+    is followed by count LTE candidates, which the bench queues back to back once every earlier
+    job has completed; the model completes it with the run's cycle limit, lte_run_cycle_limit()
+    of the candidates, for the bench to check. A job marked "filling" must be
     accepted while its own occasion is being ingested. The bench makes a timed write at the moment
     that the next reset plan gives, before that reset ends or before the next job. A STATUS read or
     a reset plan that gives slots expects the model's snapshot with those bits 7:0 (slot states,
@@ -464,9 +467,21 @@ def run(entries, occasions):
     estimates = []
     completed = []
     trace = []
+    timed = []
 
     for position, entry in enumerate(entries):
         kind = entry[0]
+
+        # Open a timed run, whose limit is known once its candidates have run
+        if kind == "timed":
+            if timed and timed[-1]["left"] > 0:
+                raise ValueError("timed run at entry %d starts inside another" % position)
+            timed.append({"index": len(completed), "count": entry[1], "left": entry[1], "stages": []})
+            completed.append(None)
+            continue
+        running = timed and timed[-1]["left"] > 0
+        if running and kind != "job":
+            raise ValueError("entry %d (%s) inside a timed run, which holds LTE candidates only" % (position, kind))
 
         # Apply register accesses to the shadow
         if kind == "apb_write":
@@ -524,6 +539,8 @@ def run(entries, occasions):
         tag = fields["tag"]
         completed.append(entry[:2])
         code = job_error(fields)
+        if running and (code or fields["opcode"] != OPCODE_LTE or len(entry) > 2):
+            raise ValueError("job %08x inside a timed run, which holds LTE candidates only" % job)
         if len(entry) > 2 and (code or fields["opcode"] == OPCODE_APPLY):
             raise ValueError("job %08x cannot wait for a filling slot" % job)
         if code:
@@ -573,7 +590,10 @@ def run(entries, occasions):
             results.append(done_word(tag, len(hits), 0, 0, antennas, energy))
             trace.append((job, "nr", base + relative, hits, energy, dict(applied)))
         elif opcode == OPCODE_LTE:
-            hits, energy, m_hat, _, _ = lte_candidate(occasion, antennas, fields["n2"], applied)
+            hits, energy, m_hat, _, stage2 = lte_candidate(occasion, antennas, fields["n2"], applied)
+            if running:
+                timed[-1]["stages"].append(1 if stage2 is None else 2)
+                timed[-1]["left"] -= 1
             for rank, (value, ident) in enumerate(hits):
                 results.append(hit_word(tag, rank, ident, value))
             results.append(done_word(tag, len(hits), 1, m_hat, antennas, energy))
@@ -585,6 +605,12 @@ def run(entries, occasions):
                 results.append(word(WORD_PHASOR, tag, part << 50 | phasor))
             estimates.extend(words)
             trace.append((job, "dmrs", base + relative, best, value, dict(applied)))
+
+    # Complete each timed entry with its cycle limit
+    for opened in timed:
+        if opened["left"] > 0:
+            raise ValueError("timed run of %d candidates ends after %d" % (opened["count"], opened["count"] - opened["left"]))
+        completed[opened["index"]] = ("timed", opened["count"], lte_run_cycle_limit(opened["stages"]))
 
     return results, estimates, completed, trace
 
@@ -606,3 +632,36 @@ def occasion_cycle_bound(lanes=16):
 
 
 OCCASION_CYCLE_LIMIT = 6400
+
+
+# LTE candidate timing
+
+LTE_BEATS_PER_PASS = 16
+LTE_STAGE_WAIT = 32
+LTE_RUN_ALLOWANCE = 48
+
+
+def lte_candidate_cycles(stages, lanes=16):
+    """Planned clk cycles from the start of an LTE candidate to the start of the next one behind it.
+
+    Each stage runs ceil(31 / lanes) passes of 16 beats at one beat per cycle, and m_hat is
+    decided 32 cycles after the last beat of stage 1. A candidate that runs both stages takes
+    32 + 32 + 32 = 96 cycles at 16 lanes (stage 1, the wait, stage 2). A candidate whose stage 1
+    fails the threshold (stages = 1) ends at that decision, and the next starts one cycle later:
+    32 + 32 + 1 = 65 cycles.
+    """
+    stage = -(-LTE_HYPOTHESES // lanes) * LTE_BEATS_PER_PASS
+    if stages == 2:
+        return 2 * stage + LTE_STAGE_WAIT
+    return stage + LTE_STAGE_WAIT + 1
+
+
+def lte_run_cycle_limit(stages, lanes=16):
+    """Cycle limit of a timed run: LTE candidates queued back to back with result_ready at 1.
+
+    The bench measures from the acceptance of the first job to the acceptance of the last
+    candidate's SSS_DONE word. The limit is the planned cycles of the candidates plus 48 cycles
+    for the start of the first and the result words of the last. An extra pass in a stage costs
+    16 cycles for each candidate that runs that stage, 96 over six candidates that run both.
+    """
+    return sum(lte_candidate_cycles(count, lanes) for count in stages) + LTE_RUN_ALLOWANCE

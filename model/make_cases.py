@@ -25,6 +25,7 @@ KIND_DRAIN = 0x06
 KIND_CORE_RESET = 0x07
 KIND_TONE_STALL = 0x08
 KIND_RESET_PLAN = 0x09
+KIND_TIMED = 0x0A
 
 # Shapes of the core reset that follows a reset plan
 PLAN_PAIR_IN_COPY = 1
@@ -174,6 +175,9 @@ def encode_entry(entry):
     if kind == "reset_plan":
         _, plan, cycles, parameter, data = entry
         return KIND_RESET_PLAN << 56 | plan << 52 | (cycles & 0xFF) << 40 | parameter << 32 | data
+    if kind == "timed":
+        _, count, limit = entry
+        return KIND_TIMED << 56 | count << 32 | limit
     raise ValueError(kind)
 
 
@@ -196,6 +200,8 @@ def estimated_cycles(entries, occasions):
             cycles += 400
         elif entry[0] in ("wait", "drain"):
             cycles += entry[1] + 200
+        elif entry[0] == "timed":
+            cycles += 200
     return max(cycles, 703 * len(occasions)) + 703
 
 
@@ -483,6 +489,17 @@ def case_lte():
             builder.job(LTE, slot=1 - padded_slot, antennas=antennas, n2=n2)
             pairs += 1
     print("make_cases: lte          padding ignored in %d candidate pairs" % pairs)
+
+    # Time two runs of six LTE candidates, queued back to back on both slots once every earlier job
+    # has completed: every candidate runs both stages at threshold 0, then at threshold 200 the
+    # candidates on the planted N2 run both stages and the others stop after stage 1
+    for threshold, planned in ((None, ((3, 2), (1, 2), (2, 0), (3, 1), (2, 2), (1, 0))),
+                               (200, ((3, 2), (3, 0), (1, 2), (2, 1), (2, 2), (1, 0)))):
+        if threshold is not None:
+            builder.apply(threshold=threshold, segment=0, shift=1)
+        builder.add("timed", len(planned))
+        for index, (antennas, n2) in enumerate(planned):
+            builder.job(LTE, slot=padded_slot if index % 2 == 0 else 1 - padded_slot, antennas=antennas, n2=n2)
     builder.job(RELEASE, slot=padded_slot)
     builder.job(RELEASE, slot=1 - padded_slot)
     return "LTE candidates, ties, both subframes and padding", builder.entries, occasions

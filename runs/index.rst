@@ -100,12 +100,14 @@ extraction, stopped once ``drc`` and ``lvs`` had failed; its second (``3a28745``
 before extraction, SIGNOFF FAIL on ``clocks`` alone. Run build_06 is the ECO stage with the clock slew
 split on run build_05's routed database.
 Run bench_01_ records the bench, mutants and coverage, run bench_02_ the tests added for the
-survivors of the mutants run on the RTL of ``22fe069``, and run bench_03_ the core reset tests
-that failed before the mend of ``0d38200``.
+survivors of the mutants run on the RTL of ``22fe069``, run bench_03_ the core reset tests
+that failed before the mend of ``0d38200``, and run bench_04_ the LTE candidate timing test, which
+fails on a sequencer that runs extra LTE passes.
 
 .. _bench_01: bench_01.rst
 .. _bench_02: bench_02.rst
 .. _bench_03: bench_03.rst
+.. _bench_04: bench_04.rst
 
 The repaired row is from ``flow/report_repaired.tcl`` on a copy of the placed database. The
 closure_01 global-route row re-times the global-route database with placement parasitics, since

@@ -51,6 +51,12 @@ rises, and `result_valid` is 0 from the first cycle of a core reset. The `core_r
 sweeps these cases; its new checks fail on the RTL before the mend and pass after it (run
 bench_03), and the signed-off run passes `bench`, `gatesim`, `mutants` and `coverage` on it.
 
+The `lte` bench run times runs of LTE candidates queued back to back against the time that the
+specification gives them (run [bench_04](runs/bench_04.rst), on the same RTL): 614 cycles against
+a limit of 624 for six candidates that run both stages, and 486 against 531 for three that run both
+stages and three that stop after stage 1. Run build_06's sign-off ran the bench before this test;
+`make ci` runs it, but `gatesim` has not yet run it on the synthesized and final netlists.
+
 How the signed-off layout was made:
 
 - Run [build_04](runs/build_04.rst) built the layout of this RTL from an empty build folder
@@ -80,6 +86,10 @@ Open:
   no attempt to lower it on this layout has been made.
 - No release run, and the integration notes give releases 1.0 and 1.1 only.
 - Not simulated: a `pclk` period other than 10 ns, `LANES` = 24, a torn STATUS read.
+- The LTE timing test of run bench_04 has not run in `gatesim` on the netlists.
+- From random initial values (Verilator seed 999 of the `lte` run) the decision unit's RTL
+  assertion "candidate pushed while a product is running" fires at 1 ns, before the synchronized
+  core reset has a known value; the assertion is gated by that reset alone (run bench_04).
 - The clock pins of four tone bank clock gates read 68 to 100 ps at TT; sign-off's clock slew
   limit counts register clock pins only (run build_06).
 
@@ -100,6 +110,7 @@ SIGNOFF PASS). Release 2.0's come from run [build_06](runs/build_06.rst) at comm
 | Static IR drop at most 3% per rail (release 2.0: at most 2%, each SRAM at its own power plus 3 mW) | 1.20% | 1.53% (10.74 mV) | `signoff`, ir |
 | Detailed-route peak at most 40 GB with no swap (release 2.0) | 48.95 GB with 21.5 GB swap (release 1.0's route) | **41.05 GB**, no swap file | flow log, run build_05 |
 | Full-load occasion within 6,400 cycles | 5,992 cycles | 5,992 cycles | bench, `gatesim` |
+| LTE candidate: 96 cycles with both stages, 65 with stage 1 alone (specification, section "LTE SSS candidate") | not run | 614 of 624 and 486 of 531 cycles in two timed runs (run bench_04) | bench |
 | About 48,000 placed cells (plan, corrected in the specification) | 134,406 synthesized, 145,479 placed | 134,822 synthesized, 146,839 placed | `signoff`, size |
 | 53% utilization, 2:1 core, die at most 54,700 um2 | die 54,608 um2 | die 54,608 um2, 52.52% | `signoff`, goals |
 | Full scan, 16 chains; at least 90% of flops gated; SLVT at most 32% | pass | pass (98.98% gated, 13.60% SLVT) | own checks |
