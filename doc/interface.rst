@@ -425,10 +425,12 @@ The LTE testbench run times two runs of six LTE candidates. It queues each run b
 both FULL slots once every earlier job has completed, keeps ``result_ready`` at 1, and counts the
 ``clk`` cycles from the acceptance of the run's first job to the acceptance of its last SSS_DONE
 word. In the first run every candidate runs both stages; in the second, three run both stages and
-three stop after stage 1. The count must be at most 96 cycles for each candidate that runs both
-stages and 65 for each that stops after stage 1 (*Belay-SSD specification*, section "LTE SSS
-candidate"), plus 48 cycles for the start of the first candidate and the result words of the
-last. One extra pass in either stage adds 16 cycles to each candidate of the first run, 96 in all.
+three stop after stage 1. With P = max(16, ``LANES``), the cycles of one pass, the count must be
+at most 5P + 16 cycles for each candidate that runs both stages and 3P + 17 for each that stops
+after stage 1 (*Belay-SSD specification*, section "LTE SSS candidate"), plus 48 cycles for the
+start of the first candidate and the result words of the last: 96 and 65 at 16 lanes, 136 and 89
+at 24. One extra pass in either stage adds P cycles to each candidate of the first run, 6P in all.
+The committed ``lte`` case holds the limits at 16 lanes, the block's setting.
 
 
 SRAM clock gating

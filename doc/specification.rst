@@ -287,24 +287,27 @@ method (section III.B, equations (8), (9), (12) and (13)), because the odd REs a
 the shift found on the even ones.
 
 Stage 1 correlates the even REs (RE 2n', n' = 0 to 30) with the references
-s~((n' + m) mod 31) × c0(n') for m = 0 to 30. It runs 16 beats per pass. Beat j reads REs 4j to
-4j+3 with mask 0101, and beat 15 has mask 0001. The shift m̂ is the m with the largest M, ties to
-the lower m. If m̂ fails the threshold against E = sum of E_even[a] over the enabled antennas, the
-candidate ends there with no hits, and stage 2 is skipped.
+s~((n' + m) mod 31) × c0(n') for m = 0 to 30. It runs 16 beats per pass. With more than 16 lanes
+a pass first idles ``LANES`` − 16 cycles, because the decision unit compares one hypothesis per
+cycle, so a pass takes P = max(16, ``LANES``) cycles. Beat j reads REs 4j to 4j+3 with mask 0101,
+and beat 15 has mask 0001. The shift m̂ is the m with the largest M, ties to the lower m. If m̂
+fails the threshold against E = sum of E_even[a] over the enabled antennas, the candidate ends
+there with no hits, and stage 2 is skipped.
 
 Stage 2 starts once m̂ is known. It correlates the odd REs (RE 2n'+1) with
 s~((n' + x) mod 31) × c1(n') × z1^(m̂)(n') for x = 0 to 30, with mask 1010 and 0010 in beat 15.
-m̂ is known 32 cycles after the last beat of stage 1, and this wait between the stages lies
-outside the full-load budget.
+m̂ is known P + 16 cycles after the last beat of stage 1 (32 at 16 lanes, 40 at 24), and this wait
+between the stages lies outside the full-load budget.
 
 In both stages lane l of pass p tests m (or x) = p × LANES + l, and values above 30 give no
-result, so each stage runs ceil(31 / LANES) passes, two at 16 lanes. The stage-2 threshold uses
-E = sum of E_odd[a] over the enabled antennas.
+result, so each stage runs ceil(31 / LANES) passes, two at every offered ``LANES``. The stage-2
+threshold uses E = sum of E_odd[a] over the enabled antennas.
 
-Candidates queued behind one another run back to back. At 16 lanes a candidate that runs both
-stages takes 2 × 16 + 32 + 2 × 16 = 96 cycles from its start to the start of the next. A
-candidate whose m̂ fails the threshold ends when that is decided, 32 cycles after its last stage-1
-beat, and the next starts one cycle later, so it takes 2 × 16 + 32 + 1 = 65 cycles.
+Candidates queued behind one another run back to back. With two passes per stage, a candidate
+that runs both stages takes 2P + (P + 16) + 2P = 5P + 16 cycles from its start to the start of
+the next. A candidate whose m̂ fails the threshold ends when that is decided, P + 16 cycles after
+its last stage-1 beat, and the next starts one cycle later, so it takes 2P + (P + 16) + 1 =
+3P + 17 cycles. That is 96 and 65 cycles at 16 lanes, 116 and 77 at 20, 136 and 89 at 24.
 
 An LTE candidate reads REs 0 to 61 alone. REs 62 to 126 and the PBCH REs of an LTE occasion
 must still be sent, but their values change neither the result words nor the tone energy, which

@@ -637,23 +637,31 @@ OCCASION_CYCLE_LIMIT = 6400
 # LTE candidate timing
 
 LTE_BEATS_PER_PASS = 16
-LTE_STAGE_WAIT = 32
+LTE_DECISION_WAIT = 16
 LTE_RUN_ALLOWANCE = 48
+
+
+def lte_pass_cycles(lanes=16):
+    """Clk cycles of one LTE pass: 16 beats, after LANES - 16 idle cycles with more than 16 lanes."""
+    return max(LTE_BEATS_PER_PASS, lanes)
 
 
 def lte_candidate_cycles(stages, lanes=16):
     """Planned clk cycles from the start of an LTE candidate to the start of the next one behind it.
 
-    Each stage runs ceil(31 / lanes) passes of 16 beats at one beat per cycle, and m_hat is
-    decided 32 cycles after the last beat of stage 1. A candidate that runs both stages takes
-    32 + 32 + 32 = 96 cycles at 16 lanes (stage 1, the wait, stage 2). A candidate whose stage 1
-    fails the threshold (stages = 1) ends at that decision, and the next starts one cycle later:
-    32 + 32 + 1 = 65 cycles.
+    With P = lte_pass_cycles(lanes), each stage runs ceil(31 / lanes) passes of P cycles, and m_hat
+    is decided P + 16 cycles after the last beat of stage 1. With two passes per stage, a candidate
+    that runs both stages (stages = 2) takes 2P + (P + 16) + 2P = 5P + 16 cycles: 96 at 16 lanes,
+    136 at 24. A candidate whose stage 1 fails the threshold (stages = 1) ends at that decision,
+    and the next starts one cycle later: 2P + (P + 16) + 1 = 3P + 17 cycles, 65 at 16 lanes, 89
+    at 24.
     """
-    stage = -(-LTE_HYPOTHESES // lanes) * LTE_BEATS_PER_PASS
+    period = lte_pass_cycles(lanes)
+    stage = -(-LTE_HYPOTHESES // lanes) * period
+    wait = period + LTE_DECISION_WAIT
     if stages == 2:
-        return 2 * stage + LTE_STAGE_WAIT
-    return stage + LTE_STAGE_WAIT + 1
+        return 2 * stage + wait
+    return stage + wait + 1
 
 
 def lte_run_cycle_limit(stages, lanes=16):
@@ -662,6 +670,6 @@ def lte_run_cycle_limit(stages, lanes=16):
     The bench measures from the acceptance of the first job to the acceptance of the last
     candidate's SSS_DONE word. The limit is the planned cycles of the candidates plus 48 cycles
     for the start of the first and the result words of the last. An extra pass in a stage costs
-    16 cycles for each candidate that runs that stage, 96 over six candidates that run both.
+    P cycles for each candidate that runs that stage, 6P over six candidates that run both.
     """
     return sum(lte_candidate_cycles(count, lanes) for count in stages) + LTE_RUN_ALLOWANCE

@@ -110,7 +110,7 @@ SIGNOFF PASS). Release 2.0's come from run [build_06](runs/build_06.rst) at comm
 | Static IR drop at most 3% per rail (release 2.0: at most 2%, each SRAM at its own power plus 3 mW) | 1.20% | 1.53% (10.74 mV) | `signoff`, ir |
 | Detailed-route peak at most 40 GB with no swap (release 2.0) | 48.95 GB with 21.5 GB swap (release 1.0's route) | **41.05 GB**, no swap file | flow log, run build_05 |
 | Full-load occasion within 6,400 cycles | 5,992 cycles | 5,992 cycles | bench, `gatesim` |
-| LTE candidate: 96 cycles with both stages, 65 with stage 1 alone (specification, section "LTE SSS candidate") | not run | 614 of 624 and 486 of 531 cycles in two timed runs (run bench_04) | bench |
+| LTE candidate at 16 lanes: 96 cycles with both stages, 65 with stage 1 alone (specification, section "LTE SSS candidate") | not run | 614 of 624 and 486 of 531 cycles in two timed runs (run bench_04) | bench |
 | About 48,000 placed cells (plan, corrected in the specification) | 134,406 synthesized, 145,479 placed | 134,822 synthesized, 146,839 placed | `signoff`, size |
 | 53% utilization, 2:1 core, die at most 54,700 um2 | die 54,608 um2 | die 54,608 um2, 52.52% | `signoff`, goals |
 | Full scan, 16 chains; at least 90% of flops gated; SLVT at most 32% | pass | pass (98.98% gated, 13.60% SLVT) | own checks |
